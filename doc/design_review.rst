@@ -1,0 +1,148 @@
+.. ============================================================================
+.. design_review.rst : Bittern-RSP design review findings
+.. ============================================================================
+
+=========================
+Bittern-RSP Design Review
+=========================
+
+1 Plan Review
+=============
+
+Before design work the plan was reviewed by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it step by step, recomputed its budgets and reported only the faults they
+could show, each with its failing case. The plan was then fixed.
+
+The findings are listed below with their severity, the fix now in the
+specification and the testbench or flow run that covers each. Bench runs are
+named by their test case, and their results are kept in the run records.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| No.   | Failing case                                 | Severity | Fix                                      | Covered by                           |
++=======+==============================================+==========+==========================================+======================================+
+| R1    | With ``det_ready`` low the queue reaches two | high     | The read side of the queue and the       | ``backpressure``, with ``det_ready`` |
+|       | free words and the hold stops the queue      |          | ``det_valid`` and ``det_data`` flops run | held low until the hold is raised    |
+|       | itself. When ``det_ready`` returns no word   |          | outside the hold.                        | and then released. Every word must   |
+|       | can leave, so the hold never releases and    |          |                                          | arrive once and in order.            |
+|       | the offered word repeats.                    |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R2    | CFAR issues a map read on the last running   | high     | AHB map reads load their own holding     | ``freeze_map``, with a freeze at     |
+|       | edge and the hold stops its capture. An AHB  |          | register. The capture rule was later     | each cycle phase of a CFAR read and  |
+|       | map read during the hold replaces            |          | replaced by the one of case 1.           | a map read during the hold.          |
+|       | ``A_DOUT``, and on release CFAR takes the    |          |                                          | Detections are compared with the     |
+|       | AHB word.                                    |          |                                          | model.                               |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R3    | Each bridge half reset its own toggle. A     | high     | Each half has a ready flag cleared by    | ``resets``, with each reset alone in |
+|       | core reset after the core half took a write, |          | the other domain's reset. While it is    | every cycle of a read and a write at |
+|       | before the acknowledge, leaves the request   |          | low the half ends pending transfers with | both toggle parities, and an access  |
+|       | toggle set, and the core later performs a    |          | ERROR and returns its toggle to 0, and   | in the first cycle after it.         |
+|       | write that the master saw fail. A fabric     |          | the core half waits for the request at   |                                      |
+|       | reset after an odd number of transfers makes |          | 0.                                       |                                      |
+|       | the core act on a cleared request.           |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R4    | With ``hresetn`` released through an         | high     | The fabric releases ``hresetn``          | ``resets``, with a write and         |
+|       | internal synchronizer, the first transfer    |          | synchronously and the slave uses it      | read-back in the first cycle after   |
+|       | after the reset gets OKAY from a slave still |          | directly. Its recovery and removal are   | ``hresetn`` rises.                   |
+|       | in reset and nothing is stored.              |          | timed.                                   |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R5    | BIST started during ingest and an update     | high     | BIST starts only from a quiet core, with | ``bist``, with BIST during traffic   |
+|       | accesses the macros around the ``A_BIST_EN`` |          | every functional ``men`` low a cycle     | and the macro assertion at all eight |
+|       | change, loses samples and leaves March data  |          | either side of ``bist_en``, and the core | macros. The next update follows 64   |
+|       | in the background, history and map for the   |          | runs its post-reset path after BIST.     | new frames and is compared with the  |
+|       | next update.                                 |          |                                          | model.                               |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R6    | After a core reset in mid-frame the rest of  | high     | Framing aligns on the first (3, 19)      | ``framing``, with a core reset at    |
+|       | the frame was stored as a whole frame,       |          | after a reset or BIST. An 80-bit seen    | every sample position of a frame,    |
+|       | mixing old SRAM contents into the first      |          | mask reports frame errors, marks the     | missing and repeated tags and bins   |
+|       | update. A lost or repeated (3, 19) tag       |          | slot bad and flags every update whose    | above 19.                            |
+|       | merged or split frames unseen.               |          | window holds it. The model follows the   |                                      |
+|       |                                              |          | same rules.                              |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R7    | The die was sized on cell area before scan.  | high     | The outline is sized on the              | The floorplan check in CI, which     |
+|       | On IHP scan replacement runs before the      |          | scan-replaced netlist with one stated    | reports utilization on the           |
+|       | power grid, and 10,000 flops at 14.5 um2     |          | definition of utilization, about 2,280 x | scan-replaced netlist.               |
+|       | more each give 56 to 58.5% instead of 54%.   |          | 1,630 um, and fixed at RTL freeze.       |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R8    | About 5,900 cells of the always-on units ran | high     | Every unit is clock-gated by its own     | The power-ratio script on the        |
+|       | ungated during a hold. With flop clock power |          | activity, the hold acts through the unit | ``idle`` and ``workload`` runs of    |
+|       | dominant the idle run came to about 26% of   |          | gates and ``A_MEN``, and 8% idle is      | the final netlist.                   |
+|       | full load.                                   |          | planned.                                 |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R9    | A plain flop on every input kept the         | medium   | Outputs come from flops, inputs may feed | ``ahb``, with back-to-back transfers |
+|       | AHB-Lite slave from answering in the first   |          | the next-state logic of their first      | and IDLE cycles, and                 |
+|       | data-phase cycle and from taking IDLE        |          | registers, and no path runs from an      | ``backpressure`` with ``det_ready``  |
+|       | without a wait state, and made the detection |          | input to an output.                      | toggled every cycle.                 |
+|       | stream repeat or drop words.                 |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R10   | The FFT of range bin r+1 ends while the      | medium   | A double buffer of 3,584 flops in        | The first synthesis, which reports   |
+|       | cells of range bin r still use their         |          | ``rsp_covariance``, counted in the unit  | the cell count of                    |
+|       | x-vectors, so two sets of 1,792 bits are     |          | sizes and the die estimate.              | ``rsp_covariance``, and              |
+|       | live. The sizes did not count them, and      |          |                                          | ``update_cycles`` from ``workload``. |
+|       | running the FFT after the cells would take   |          |                                          |                                      |
+|       | 84,000 cycles.                               |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R11   | A hold in mid-update lets a new frame        | medium   | Detections pushed after the overrun, and | ``overrun``, which checks the flag   |
+|       | overwrite a later range bin after earlier    |          | the closing record, carry the flag. CFAR | on every later detection and on the  |
+|       | detections have left, so flagging every      |          | runs after the last range bin is loaded, | closing record.                      |
+|       | detection of that update is impossible.      |          | so all detections of one update carry    |                                      |
+|       |                                              |          | the same flag.                           |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| R12   | A motion cell is rank one and an empty cabin | medium   | A pivot below 1 is clamped to 1 and      | ``zero_loading``, with zero loading  |
+|       | gives a zero matrix, so with zero loading a  |          | counted, in the model and the RTL alike. | and an all-zero input compared with  |
+|       | pivot is zero and no fixed-point rule made   |          |                                          | the model.                           |
+|       | the result testable.                         |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+The review found these parts sound: history size and addressing, power-map
+addressing, background read-modify-write spacing, the in-place FFT order, the
+320-bit inverse width, the angle scan at two lanes (280 of 300 cycles), the
+update-time budget, queue depth against the two-edge hold, pins per edge, the
+keep-out clearance, SRAM input hold, the hold-tree and broadcast path times,
+clock-tree depth, the scan chain count and static IR drop.
+
+2 Review of the Fixes
+=====================
+
+A second review of the fixed plan found the cases below in the hold, bridge,
+event, settings, BIST and scan rules. They were fixed in turn.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| Case  | Failing case                                 | Severity | Fix                                      | Covered by                           |
++=======+==============================================+==========+==========================================+======================================+
+| 1     | With the capture registers outside the hold, | high     | Capture registers are processing         | ``freeze_map``, with a freeze at     |
+|       | a read issued on the last running edge is    |          | registers and stop with the hold, and    | each cycle phase of a processing map |
+|       | captured on the first held edge and          |          | ``dout`` keeps the last processing read. | read and AHB map reads in the hold,  |
+|       | overwrites the word that the held pipeline   |          | For AHB map reads during a hold,         | and ``idle`` and ``backpressure``    |
+|       | has not used yet.                            |          | ``rsp_map`` saves the processing word    | compared with the model.             |
+|       |                                              |          | and restores it on release.              |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 2     | Each bridge flag, cleared asynchronously by  | high     | Two more flops of the receiving clock,   | ``resets``, with each reset at its   |
+|       | the other domain's reset, fell into the      |          | not reset by the other domain, follow    | minimum length in every cycle of a   |
+|       | logic it controls at an arbitrary point of   |          | each flag. Received toggles pass through | transfer, and both together from a   |
+|       | the receiving clock period.                  |          | more flops than the flag, and the        | random start state.                  |
+|       |                                              |          | address and data holding registers have  |                                      |
+|       |                                              |          | no reset.                                |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 3     | An event issued on the last running edge     | high     | Events from processing units are         | ``idle``, in which a trigger during  |
+|       | stays in its register through the hold and   |          | accepted only in cycles where the        | the freeze stays pending and later   |
+|       | is counted every cycle by a running          |          | source's ``run`` is 1. The trigger is    | ones are counted, and                |
+|       | receiver. A trigger raised while the         |          | kept pending in ingest, outside the      | ``backpressure`` with counters       |
+|       | sequencer is held is lost.                   |          | hold, until the sequencer takes it.      | across holds compared with the       |
+|       |                                              |          |                                          | model.                               |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 4     | A register write during an update changes    | medium   | Working copies of the processing         | ``settings``, with changes during an |
+|       | the settings part way, so cells or CFAR of   |          | settings are taken at update start, and  | update that must apply to the next   |
+|       | one update use a mix of old and new values.  |          | a write applies from the next update.    | one.                                 |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 5     | BIST entry emptied the queue and withdrew an | high     | The BIST abort overrides the hold, an    | ``bist``, with BIST during an update |
+|       | offered detection. With the hold raised it   |          | aborted closing record is pushed, BIST   | while ``CTRL.FREEZE`` is set and     |
+|       | could not stop the held update, and BIST and |          | waits until the queue has drained, and   | while ``det_ready`` is held low.     |
+|       | the hold waited on each other.               |          | an offered word stays until accepted.    |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 6     | With the clock-gate test enables driven by   | medium   | The gate test enables are driven by      | The scan flush simulation through    |
+|       | ``test_mode`` every gate is open in capture  |          | ``scan_en``, so the gates follow their   | every chain, and the fault list of   |
+|       | too, so scan cannot detect a fault on a gate |          | functional enables in capture.           | the gate enables. The flow has no    |
+|       | enable.                                      |          |                                          | fault simulator, so fault coverage   |
+|       |                                              |          |                                          | is not measured.                     |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
