@@ -63,7 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=backpressure",
+      "+test=freeze_map",
+      "+test=ahb",
+      "+test=resets",
+      "+test=framing",
+      "+test=overrun",
+      "+test=zero_loading",
+      "+test=bist",
+      "+test=settings"
     ]
   },
   "spec": "doc/specification.rst",

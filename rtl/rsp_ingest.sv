@@ -174,6 +174,8 @@ module rsp_ingest (
     logic [6:0]  remainder_next;
     logic        apply;
     logic        trigger_fire;
+    logic [1:0]  trigger_delay;
+    logic        trigger_arrive;
     logic        tracker_active;
 
     logic        overrun_hit;
@@ -399,7 +401,20 @@ module rsp_ingest (
     // Trigger hand-over and overrun
     // ========================================================================
 
-    assign trigger_drop_event = trigger_fire & (trigger_pending | update_active | trigger_take);
+    // The trigger waits two cycles so that the history write of the frame's last
+    // sample lands before the update can start, to avoid flagging it as overrun
+    always_ff @(posedge clk or negedge reset_n) begin
+        if (!reset_n) begin
+            trigger_delay <= '0;
+        end else if (restart) begin
+            trigger_delay <= '0;
+        end else begin
+            trigger_delay <= {trigger_delay[0], trigger_fire};
+        end
+    end
+
+    assign trigger_arrive     = trigger_delay[1];
+    assign trigger_drop_event = trigger_arrive & (trigger_pending | update_active | trigger_take);
     assign overrun_hit        = hist_wr_valid & update_active & (hist_wr_bin >= window_next_bin);
     assign overrun_event      = overrun_hit & ~update_overrun;
 
@@ -413,7 +428,7 @@ module rsp_ingest (
         end else begin
             if (trigger_take) begin
                 trigger_pending <= 1'b0;
-            end else if (trigger_fire & ~trigger_pending & ~update_active) begin
+            end else if (trigger_arrive & ~trigger_pending & ~update_active) begin
                 trigger_pending <= 1'b1;
             end
 

@@ -1,0 +1,1555 @@
+// ============================================================================
+// rsp_tb.sv : Self-checking top-level testbench of Bittern-RSP
+// ============================================================================
+
+module rsp_tb;
+
+    import rsp_tb_pkg::*;
+
+    timeunit 1ns;
+    timeprecision 1ps;
+
+    // ========================================================================
+    // Clocks and ports
+    // ========================================================================
+
+    localparam realtime HCLK_PERIOD      = 20.8333;
+    localparam realtime CORE_RESET_MIN   = 83.4;
+    localparam realtime FABRIC_RESET_MIN = 83.4;
+    localparam int      MAX_SAMPLES      = 65536;
+    localparam int      MAX_DETECTIONS   = 8192;
+    localparam int      MAX_SETUP        = 256;
+    localparam int      RESULT_SLOTS     = 16384;
+
+    realtime     clock_period_ns = 8.5106;
+
+    logic        clk  = 1'b0;
+    logic        hclk = 1'b0;
+    logic        rst_n;
+    logic        hresetn;
+
+    logic        ahb_hsel;
+    logic [12:0] ahb_haddr;
+    logic [1:0]  ahb_htrans;
+    logic        ahb_hwrite;
+    logic [2:0]  ahb_hsize;
+    logic [2:0]  ahb_hburst;
+    logic [3:0]  ahb_hprot;
+    logic        ahb_hmastlock;
+    logic        ahb_hready;
+    logic [31:0] ahb_hwdata;
+    logic [31:0] ahb_hrdata;
+    logic        ahb_hreadyout;
+    logic        ahb_hresp;
+    logic        irq;
+
+    logic        cir_valid;
+    logic [31:0] cir_data;
+    logic [1:0]  cir_ant;
+    logic [4:0]  cir_bin;
+    logic        cir_ready;
+
+    logic        det_valid;
+    logic [31:0] det_data;
+    logic        det_ready;
+
+    logic        scan_en;
+    logic        test_mode;
+    logic        bist_start;
+    logic        bist_done;
+    logic [7:0]  bist_fail;
+
+    // The interconnect has this slave alone, so the bus HREADY is its own HREADYOUT
+    assign ahb_hready = ahb_hreadyout;
+
+    always #(clock_period_ns / 2.0) clk = ~clk;
+
+    initial begin
+        #3.1;
+        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    end
+
+    rsp dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .hclk          (hclk),
+        .hresetn       (hresetn),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hburst    (ahb_hburst),
+        .ahb_hprot     (ahb_hprot),
+        .ahb_hmastlock (ahb_hmastlock),
+        .ahb_hready    (ahb_hready),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .irq           (irq),
+        .cir_valid     (cir_valid),
+        .cir_data      (cir_data),
+        .cir_ant       (cir_ant),
+        .cir_bin       (cir_bin),
+        .cir_ready     (cir_ready),
+        .det_valid     (det_valid),
+        .det_data      (det_data),
+        .det_ready     (det_ready),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       ('0),
+        .scan_out      (),
+        .bist_start    (bist_start),
+        .bist_done     (bist_done),
+        .bist_fail     (bist_fail)
+    );
+
+    // ========================================================================
+    // Verdict
+    // ========================================================================
+
+    string       test_name       = "";
+    int          errors          = 0;
+    int          error_limit     = 20;
+    longint      cycle           = 0;
+    longint      watchdog_cycles = 800_000;
+
+    // Nothing is printed once the verdict is out, because the calling process runs on until it waits
+    bit          finished = 0;
+
+    function automatic void fail(string message);
+        if (finished) return;
+        errors++;
+        $display("BENCH FAIL %s: %s (%0t)", test_name, message, $realtime);
+        if (errors >= error_limit) finish_run();
+    endfunction
+
+    function automatic void note(string message);
+        if (!finished) $display("NOTE %s: %s", test_name, message);
+    endfunction
+
+    function automatic void figure(string name, longint value);
+        if (!finished) $display("FIGURE %s %0d", name, value);
+    endfunction
+
+    function automatic void finish_run();
+        int probe_errors;
+        if (finished) return;
+        probe_errors = macro_rule_errors + hold_errors + map_write_errors;
+        figure("cycles", cycle);
+        finished = 1;
+        if (errors == 0 && probe_errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %s: %0d errors, %0d from the SRAM monitors", test_name, errors, probe_errors);
+        end
+        $finish;
+    endfunction
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (cycle == watchdog_cycles) begin
+            fail($sformatf("watchdog after %0d cycles: line %0d of %0d, %0d samples taken, %0d of %0d words, cir_ready %b",
+                           cycle, line_index, sample_lines, samples_accepted, words_received, expected_words, cir_ready));
+            finish_run();
+        end
+    end
+
+    // ========================================================================
+    // Case files
+    // ========================================================================
+
+    logic [63:0] samples     [MAX_SAMPLES];
+    logic [31:0] detections  [MAX_DETECTIONS];
+    logic [31:0] masks       [MAX_DETECTIONS];
+    logic [79:0] final_registers [20];
+    logic [63:0] map_words   [MAP_WORDS];
+    logic [47:0] setup_words [MAX_SETUP];
+    logic [31:0] counts      [16];
+    int          sample_lines     = 0;
+    int          expected_words   = 0;
+    int          expected_updates = 0;
+    int          setup_count      = 0;
+
+    task automatic load_case(string name);
+        string folder;
+        folder = {"tests/cases/", name, "/"};
+        for (int i = 0; i < MAX_SETUP; i++) setup_words[i] = '1;
+        for (int i = 0; i < 16; i++) counts[i] = '1;
+        for (int i = 0; i < 20; i++) final_registers[i] = '1;
+        $readmemh({folder, "counts.hex"}, counts);
+        $readmemh({folder, "setup.hex"}, setup_words);
+        $readmemh({folder, "samples.hex"}, samples);
+        $readmemh({folder, "detections.hex"}, detections);
+        $readmemh({folder, "mask.hex"}, masks);
+        $readmemh({folder, "registers.hex"}, final_registers);
+        $readmemh({folder, "map.hex"}, map_words);
+
+        sample_lines     = int'(counts[0]);
+        expected_words   = int'(counts[1]);
+        expected_updates = int'(counts[2]);
+        setup_count      = 0;
+        while (setup_count < MAX_SETUP && setup_words[setup_count] !== '1) setup_count++;
+
+        if (counts[5] === '1 || final_registers[19] === '1 || sample_lines <= 0 || sample_lines > MAX_SAMPLES
+            || expected_words < 0 || expected_words > MAX_DETECTIONS) begin
+            fail($sformatf("case %s unreadable: counts %h %h %h", name, counts[0], counts[1], counts[2]));
+            finish_run();
+        end
+        note($sformatf("case %s: %0d lines, %0d setup writes, %0d detection words, %0d updates",
+                       name, sample_lines, setup_count, expected_words, expected_updates));
+    endtask
+
+    // ========================================================================
+    // AHB-Lite master
+    // ========================================================================
+
+    typedef struct {
+        bit          write;
+        logic [12:0] address;
+        logic [31:0] data;
+        logic [2:0]  size;
+        int          idle_before;
+        bit          busy_idle;
+        bit          deselected;
+        bit          sequential;
+        int          tag;
+    } ahb_request_t;
+
+    ahb_request_t ahb_queue [$];
+    ahb_request_t address_phase;
+    ahb_request_t data_phase;
+    bit          address_valid         = 0;
+    bit          data_valid            = 0;
+    bit          bus_advance           = 0;
+    bit          error_first           = 0;
+    bit          cancel_on_error       = 0;
+    bit          hresetn_release       = 0;
+    bit          core_release          = 0;
+    realtime     core_release_delay    = 0;
+    int          ahb_next_tag          = 0;
+    int          transfers_since_reset = 0;
+
+    bit          result_done      [RESULT_SLOTS];
+    bit          result_error     [RESULT_SLOTS];
+    bit          result_cut       [RESULT_SLOTS];
+    logic [31:0] result_data      [RESULT_SLOTS];
+
+    // Register model of what a read must return, kept by the tasks below
+    logic [31:0] register_model   [32];
+
+    function automatic void drive_idle();
+        ahb_hsel      = $urandom_range(0, 1);
+        ahb_htrans    = 2'b00;
+        ahb_haddr     = 13'($urandom);
+        ahb_hwrite    = $urandom_range(0, 1);
+        ahb_hsize     = 3'b010;
+        ahb_hburst    = 3'($urandom);
+        ahb_hprot     = 4'($urandom);
+        ahb_hmastlock = 1'b0;
+    endfunction
+
+    function automatic void drive_address(ahb_request_t request);
+        ahb_hsel      = !request.deselected;
+        ahb_htrans    = request.sequential ? 2'b11 : 2'b10;
+        ahb_haddr     = request.address;
+        ahb_hwrite    = request.write;
+        ahb_hsize     = request.size;
+        ahb_hburst    = request.sequential ? 3'b001 : 3'($urandom);
+        ahb_hprot     = 4'($urandom);
+        ahb_hmastlock = $urandom_range(0, 7) == 0;
+    endfunction
+
+    function automatic void finish_transfer(int tag, bit error, logic [31:0] data);
+        result_done[tag % RESULT_SLOTS]  = 1;
+        result_error[tag % RESULT_SLOTS] = error;
+        result_data[tag % RESULT_SLOTS]  = data;
+    endfunction
+
+    function automatic void cut_transfer(int tag);
+        result_done[tag % RESULT_SLOTS] = 1;
+        result_cut[tag % RESULT_SLOTS]  = 1;
+    endfunction
+
+    // Inputs change and outputs are sampled on the falling edge of hclk. A response seen with
+    // HREADYOUT high completes at the next rising edge, which also takes the address phase.
+    always @(negedge hclk) begin
+        if (hresetn === 1'b0 && hresetn_release) begin
+            hresetn         = 1'b1;
+            hresetn_release = 0;
+            bus_advance     = 1;
+        end
+        if (core_release) begin
+            core_release = 0;
+            fork
+                begin
+                    #(core_release_delay);
+                    rst_n = 1'b1;
+                end
+            join_none
+        end
+
+        if (hresetn !== 1'b1) begin
+            if (address_valid) cut_transfer(address_phase.tag);
+            if (data_valid) cut_transfer(data_phase.tag);
+            address_valid         = 0;
+            data_valid            = 0;
+            error_first           = 0;
+            bus_advance           = 1;
+            transfers_since_reset = 0;
+            drive_idle();
+            if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
+                if (checks_armed) fail("AHB outputs not idle during hresetn");
+            end
+        end else begin
+            if (bus_advance) begin
+                data_valid = address_valid;
+                data_phase = address_phase;
+                ahb_hwdata = (data_valid && data_phase.write) ? data_phase.data : $urandom;
+                address_valid = 0;
+                if (ahb_queue.size() > 0 && ahb_queue[0].idle_before > 0) begin
+                    drive_idle();
+                    if (ahb_queue[0].busy_idle) begin
+                        ahb_hsel   = 1'b1;
+                        ahb_htrans = 2'b01;
+                    end
+                    ahb_queue[0].idle_before--;
+                end else if (ahb_queue.size() > 0) begin
+                    address_phase = ahb_queue.pop_front();
+                    address_valid = 1;
+                    drive_address(address_phase);
+                end else begin
+                    drive_idle();
+                end
+            end
+
+            if (data_valid && !data_phase.deselected) begin
+                if (ahb_hreadyout === 1'b1) begin
+                    if (ahb_hresp === 1'b1 && !error_first) fail("ERROR response without its first cycle");
+                    if (ahb_hresp === 1'b0 && error_first) fail("ERROR response ended with OKAY");
+                    finish_transfer(data_phase.tag, ahb_hresp === 1'b1, ahb_hrdata);
+                    if (ahb_hresp === 1'b0) transfers_since_reset++;
+                    error_first = 0;
+                end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
+                    if (error_first) fail("ERROR response longer than two cycles");
+                    error_first = 1;
+                    if (cancel_on_error && address_valid) begin
+                        cut_transfer(address_phase.tag);
+                        address_valid = 0;
+                        drive_idle();
+                    end
+                end
+            end else begin
+                if (checks_armed && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+                    fail("IDLE, BUSY or deselected data phase not answered OKAY without wait");
+                end
+                if (data_valid) finish_transfer(data_phase.tag, 0, 32'd0);
+            end
+            bus_advance = ahb_hreadyout === 1'b1;
+        end
+    end
+
+    function automatic int ahb_post(bit write, logic [12:0] address, logic [31:0] data,
+                                     logic [2:0] size = 3'b010, int idle_before = 0,
+                                     bit sequential = 0, bit busy_idle = 0, bit deselected = 0);
+        ahb_request_t request;
+        request.write       = write;
+        request.address     = address;
+        request.data        = data;
+        request.size        = size;
+        request.idle_before = idle_before;
+        request.busy_idle   = busy_idle;
+        request.deselected  = deselected;
+        request.sequential  = sequential;
+        request.tag         = ahb_next_tag;
+        result_done[request.tag % RESULT_SLOTS]  = 0;
+        result_error[request.tag % RESULT_SLOTS] = 0;
+        result_cut[request.tag % RESULT_SLOTS]   = 0;
+        ahb_next_tag++;
+        ahb_queue.push_back(request);
+        return request.tag;
+    endfunction
+
+    task automatic ahb_wait(int tag);
+        int waited;
+        waited = 0;
+        while (!result_done[tag % RESULT_SLOTS]) begin
+            @(negedge hclk);
+            waited++;
+            if (waited == 4000) begin
+                fail($sformatf("AHB transfer %0d never completed", tag));
+                finish_run();
+            end
+        end
+    endtask
+
+    // Outcome of one transfer: 0 OKAY, 1 ERROR, 2 cut by hresetn
+    task automatic ahb_access(bit write, logic [12:0] address, logic [31:0] data,
+                              output logic [31:0] read_data, output int outcome);
+        int tag;
+        tag = ahb_post(write, address, data);
+        ahb_wait(tag);
+        read_data = result_data[tag % RESULT_SLOTS];
+        outcome   = result_cut[tag % RESULT_SLOTS] ? 2 : result_error[tag % RESULT_SLOTS] ? 1 : 0;
+    endtask
+
+    // A write that sets CTRL.FREEZE arms the SRAM monitors' hold check once it has acted
+    task automatic reg_write(logic [12:0] address, logic [31:0] data);
+        logic [31:0] ignored;
+        int          outcome;
+        if (address == REG_CTRL && !data[CTRL_FREEZE]) processing_stopped = 0;
+        ahb_access(1, address, data, ignored, outcome);
+        if (outcome != 0) fail($sformatf("write of %h to %h ended with outcome %0d", data, address, outcome));
+        if (is_setting(address)) register_model[address[6:2]] = stored_value(address, data);
+        if (address == REG_UPDATE_EVERY) update_every = int'(stored_value(address, data));
+        if (address == REG_CTRL && data[CTRL_FREEZE] && outcome == 0) begin
+            fork
+                begin
+                    repeat (4) @(negedge clk);
+                    processing_stopped = register_model[REG_CTRL[6:2]][CTRL_FREEZE];
+                end
+            join_none
+        end
+    endtask
+
+    task automatic reg_read(logic [12:0] address, output logic [31:0] data);
+        int outcome;
+        ahb_access(0, address, 32'd0, data, outcome);
+        if (outcome != 0) fail($sformatf("read of %h ended with outcome %0d", address, outcome));
+    endtask
+
+    task automatic reg_expect(logic [12:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+        logic [31:0] data;
+        reg_read(address, data);
+        if ((data & mask) !== (expected & mask)) begin
+            fail($sformatf("register %h reads %h, expected %h under mask %h", address, data, expected, mask));
+        end
+    endtask
+
+    function automatic void reset_register_model();
+        for (int i = 0; i < 32; i++) register_model[i] = reset_value(13'(i * 4));
+        update_every = 1;
+    endfunction
+
+    // Every setting register against the model
+    task automatic check_settings();
+        logic [12:0] address;
+        for (int i = 1; i < 13; i++) begin
+            address = 13'(i * 4);
+            if (is_setting(address)) reg_expect(address, register_model[i]);
+        end
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    bit checks_armed = 0;
+
+    task automatic release_fabric_reset();
+        hresetn_release = 1;
+        while (hresetn !== 1'b1) @(posedge hclk);
+    endtask
+
+    task automatic release_core_reset(realtime delay);
+        core_release_delay = delay;
+        core_release       = 1;
+        while (rst_n !== 1'b1) @(posedge hclk);
+    endtask
+
+    // Both resets fall from high after some clock edges. Flops behind an idle clock gate are
+    // reset by the falling edge alone, which a reset synchronizer starting at 0 would hide.
+    task automatic reset_both();
+        monitors_armed = 0;
+        rst_n   = 1'b1;
+        hresetn = 1'b1;
+        #(4 * HCLK_PERIOD);
+        rst_n   = 1'b0;
+        hresetn = 1'b0;
+        core_reset_state();
+        #(CORE_RESET_MIN + 200.0);
+        release_fabric_reset();
+        release_core_reset(2.0);
+        checks_armed   = 1;
+        monitors_armed = 1;
+    endtask
+
+    // State that a core reset returns to, as the bench sees it
+    function automatic void core_reset_state();
+        abandon_update();
+        aligned           = 0;
+        frames            = 0;
+        frame_seen        = '0;
+        frame_repeat      = 0;
+        update_running    = 0;
+        reset_register_model();
+    endfunction
+
+    // Transfers end with ERROR until the bridge sees the core out of reset
+    task automatic wait_core_ready();
+        logic [31:0] data;
+        int          outcome;
+        for (int retry = 0; retry < 50; retry++) begin
+            ahb_access(0, REG_ID, 32'd0, data, outcome);
+            if (outcome == 0) break;
+        end
+        if (outcome != 0 || data !== ID_VALUE) fail("bridge never recovered from a core reset");
+    endtask
+
+    task automatic pulse_core_reset(realtime length);
+        rst_n = 1'b0;
+        core_reset_state();
+        #(length);
+        rst_n = 1'b1;
+    endtask
+
+    // ========================================================================
+    // CIR stream and framing
+    // ========================================================================
+
+    int          update_every       = 0;
+    bit          aligned            = 0;
+    int          frames             = 0;
+    bit [79:0]   frame_seen         = '0;
+    bit          frame_repeat       = 0;
+    int          frame_errors_seen  = 0;
+    int          triggers           = 0;
+    int          triggers_dropped   = 0;
+    bit          update_running     = 0;
+    realtime     first_trigger_time = 0;
+    int          samples_accepted   = 0;
+
+    function automatic bit completes_trigger(logic [1:0] antenna, logic [4:0] bin);
+        return aligned && antenna == 3 && bin == 19 && frames >= 63 && (frames - 63) % update_every == 0;
+    endfunction
+
+    function automatic void note_sample(logic [1:0] antenna, logic [4:0] bin, realtime now);
+        samples_accepted++;
+        if (bin > 19) return;
+        if (!aligned) begin
+            if (antenna == 3 && bin == 19) aligned = 1;
+            return;
+        end
+        if (frame_seen[bin * 4 + antenna]) frame_repeat = 1;
+        frame_seen[bin * 4 + antenna] = 1;
+        if (antenna == 3 && bin == 19) begin
+            if (!(&frame_seen) || frame_repeat) frame_errors_seen++;
+            if (frames >= 63 && (frames - 63) % update_every == 0) begin
+                if (update_running) begin
+                    triggers_dropped++;
+                end else begin
+                    if (triggers == 0) first_trigger_time = now;
+                    trigger_time   = now;
+                    update_running = 1;
+                end
+                triggers++;
+            end
+            frames++;
+            frame_seen   = '0;
+            frame_repeat = 0;
+        end
+    endfunction
+
+    task automatic offer_sample(logic [1:0] antenna, logic [4:0] bin, logic [31:0] data);
+        cir_valid = 1'b1;
+        cir_ant   = antenna;
+        cir_bin   = bin;
+        cir_data  = data;
+        while (!feed_stop) begin
+            if (cir_ready === 1'b1 && rst_n === 1'b1) begin
+                note_sample(antenna, bin, $realtime + clock_period_ns / 2.0);
+                @(negedge clk);
+                break;
+            end
+            @(negedge clk);
+        end
+        cir_valid = 1'b0;
+    endtask
+
+    task automatic idle_cycles(int count);
+        cir_valid = 1'b0;
+        repeat (count) @(negedge clk);
+    endtask
+
+    // ========================================================================
+    // Detection stream
+    // ========================================================================
+
+    typedef enum int {READY_ALWAYS, READY_RANDOM, READY_TOGGLE, READY_LOW} ready_mode_t;
+
+    ready_mode_t ready_mode       = READY_ALWAYS;
+    int          detection_index  = 0;
+    int          words_received   = 0;
+    int          closing_received = 0;
+    int          aborts_received  = 0;
+    logic [31:0] offered_word;
+    bit          offered              = 0;
+    bit          offered_taken        = 0;
+    int          overrun_records      = 0;
+    int          detections_in_update = 0;
+
+    // Expected position of the first closing record, for runs that cut an update short
+    function automatic int first_closing_index();
+        for (int i = 0; i < expected_words; i++) if (detections[i][31]) return i;
+        return expected_words;
+    endfunction
+
+    function automatic void check_format(logic [31:0] word);
+        if (word[31]) begin
+            if (word[27:16] != 0) fail($sformatf("closing record %h has reserved bits set", word));
+        end else begin
+            if (word[29:26] > 8 || word[22:18] > 19 || word[17:16] != 0) begin
+                fail($sformatf("detection word %h out of range", word));
+            end
+        end
+    endfunction
+
+    task automatic accept_word(logic [31:0] word);
+        logic [31:0] expected;
+        logic [31:0] mask;
+        words_received++;
+        check_format(word);
+
+        if (detection_index >= expected_words) begin
+            fail($sformatf("extra detection word %h", word));
+            return;
+        end
+        expected = detections[detection_index];
+        mask     = masks[detection_index];
+
+        // Detections of an update that the model cannot predict are skipped, but they carry the flag
+        if (!word[31] && expected[31] && mask != 32'hFFFF_FFFF) begin
+            detections_in_update++;
+            if (!word[30]) fail($sformatf("detection %h of an unpredictable update lacks the flag", word));
+            return;
+        end
+
+        if ((word & mask) !== (expected & mask)) begin
+            fail($sformatf("detection word %0d is %h, expected %h under mask %h", detection_index, word, expected, mask));
+        end
+        if (word[31]) begin
+            update_running = 0;
+            closing_received++;
+            if (word[28]) aborts_received++;
+            if (word[30]) overrun_records++;
+        end
+        detection_index++;
+    endtask
+
+    always @(negedge clk) begin
+        case (ready_mode)
+            READY_ALWAYS: det_ready = 1'b1;
+            READY_RANDOM: det_ready = $urandom_range(0, 3) != 0;
+            READY_TOGGLE: det_ready = !det_ready;
+            READY_LOW:    det_ready = 1'b0;
+        endcase
+
+        if (checks_armed && rst_n !== 1'b1) begin
+            if (det_valid !== 1'b0 || cir_ready !== 1'b0) begin
+                fail($sformatf("det_valid %b cir_ready %b while the core is in reset", det_valid, cir_ready));
+            end
+            offered = 0;
+        end else if (checks_armed) begin
+            if (offered && !offered_taken && (det_valid !== 1'b1 || det_data !== offered_word)) begin
+                fail($sformatf("offered word %h withdrawn or changed to %b %h", offered_word, det_valid, det_data));
+            end
+            offered       = det_valid === 1'b1;
+            offered_word  = det_data;
+            offered_taken = det_valid === 1'b1 && det_ready === 1'b1;
+            if (offered_taken) accept_word(det_data);
+        end
+    end
+
+    task automatic wait_words(int count, longint limit);
+        longint start;
+        start = cycle;
+        while (words_received < count) begin
+            @(negedge clk);
+            if (cycle - start > limit) begin
+                fail($sformatf("only %0d of %0d detection words after %0d cycles", words_received, count, limit));
+                finish_run();
+            end
+        end
+    endtask
+
+    // ========================================================================
+    // Common steps
+    // ========================================================================
+
+    bit          feed_stop              = 0;
+    bit          hold_at_trigger        = 0;
+    int          hold_at_trigger_cycles = 0;
+    bit          bist_seen              = 0;
+
+    task automatic apply_setup();
+        for (int i = 0; i < setup_count; i++) begin
+            reg_write(setup_words[i][44:32], setup_words[i][31:0]);
+        end
+    endtask
+
+    task automatic set_freeze(bit freeze);
+        logic [31:0] control;
+        control = register_model[REG_CTRL[6:2]];
+        control[CTRL_FREEZE] = freeze;
+        reg_write(REG_CTRL, control);
+        if (freeze) repeat (5) @(negedge clk);
+    endtask
+
+    task automatic wait_quiet(longint limit);
+        logic [31:0] status;
+        longint      start;
+        start = cycle;
+        repeat (64) @(negedge clk);
+        forever begin
+            if (det_valid === 1'b0 && $realtime - last_processing_access_time > 200 * clock_period_ns) begin
+                reg_read(REG_STATUS, status);
+                if (!status[STATUS_UPDATE_BUSY] && det_valid === 1'b0) break;
+            end
+            repeat (100) @(negedge clk);
+            if (cycle - start > limit) begin
+                fail("update never went idle");
+                finish_run();
+            end
+        end
+    endtask
+
+    task automatic run_bist();
+        longint start;
+        bist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_start = 1'b0;
+        start = cycle;
+        while (cir_ready !== 1'b0) begin
+            @(negedge clk);
+            if (cycle - start > 8) fail("cir_ready still high after bist_start");
+        end
+        repeat (50) @(negedge clk);
+        reg_expect(REG_STATUS, 32'h400, 32'h400);
+        while (bist_done !== 1'b1) begin
+            @(negedge clk);
+            if (cycle - start > 200_000) begin
+                fail("bist_done never rose");
+                finish_run();
+            end
+        end
+        if (bist_fail !== 8'h00) fail($sformatf("bist_fail %b", bist_fail));
+        note($sformatf("BIST took %0d cycles", cycle - start));
+        aligned        = 0;
+        frames         = 0;
+        frame_seen     = '0;
+        frame_repeat   = 0;
+        update_running = 0;
+        bist_seen      = 1;
+        abandon_update();
+        reg_expect(REG_STATUS, 32'h0, 32'h0000_0E00);
+        reg_expect(REG_FRAME_COUNT, 32'd0);
+        reg_expect(REG_BIST_STATUS, 32'h100, 32'h3FF);
+    endtask
+
+    // The case writes its setup again after a core reset
+    task automatic do_event(logic [63:0] line);
+        if (line[46:40] != 7'd4) idle_cycles(int'(line[63:48]));
+        case (line[46:40])
+            7'd1: begin
+                check_frame_counters();
+                pulse_core_reset(CORE_RESET_MIN + $urandom_range(0, 40));
+                wait_core_ready();
+            end
+            7'd2: run_bist();
+            7'd3: wait_quiet(400_000);
+            7'd4: reg_write(line[60:48], line[31:0]);
+            default: fail($sformatf("unknown event %h", line));
+        endcase
+    endtask
+
+    bit feeding    = 0;
+    int line_index = 0;
+
+    task automatic start_feed();
+        feeding = 1;
+        fork
+            begin
+                play_case();
+                feeding = 0;
+            end
+        join_none
+    endtask
+
+    task automatic wait_feed();
+        while (feeding) @(negedge clk);
+    endtask
+
+    task automatic play_case();
+        logic [63:0] line;
+        @(negedge clk);
+        for (int i = 0; i < sample_lines && !feed_stop; i++) begin
+            line       = samples[i];
+            line_index = i;
+            if (line[47]) begin
+                do_event(line);
+            end else begin
+                idle_cycles(int'(line[63:48]));
+                if (hold_at_trigger && completes_trigger(line[41:40], line[36:32])) begin
+                    set_freeze(1);
+                    offer_sample(line[41:40], line[36:32], line[31:0]);
+                    repeat (hold_at_trigger_cycles) @(negedge clk);
+                    set_freeze(0);
+                    hold_at_trigger = 0;
+                end else begin
+                    offer_sample(line[41:40], line[36:32], line[31:0]);
+                end
+            end
+        end
+    endtask
+
+    task automatic check_frame_counters();
+        reg_expect(REG_FRAME_COUNT, frames);
+        reg_expect(REG_FRAME_ERROR, frame_errors_seen);
+        reg_expect(REG_STATUS, {20'd0, aligned, 11'd0}, 32'h800);
+        frame_errors_seen = 0;
+    endtask
+
+    task automatic compare_map();
+        int          tags [2 * MAP_WORDS];
+        logic [63:0] word;
+        int          mismatches;
+        mismatches = 0;
+        for (int a = 0; a < MAP_WORDS; a++) begin
+            tags[2 * a]     = ahb_post(0, MAP_BASE + 13'(8 * a), 32'd0, 3'b010, 0, a > 0);
+            tags[2 * a + 1] = ahb_post(0, MAP_BASE + 13'(8 * a + 4), 32'd0, 3'b010, 0, 1);
+        end
+        for (int a = 0; a < MAP_WORDS; a++) begin
+            ahb_wait(tags[2 * a]);
+            ahb_wait(tags[2 * a + 1]);
+            word = {result_data[tags[2 * a + 1] % RESULT_SLOTS], result_data[tags[2 * a] % RESULT_SLOTS]};
+            if (result_error[tags[2 * a] % RESULT_SLOTS] || result_error[tags[2 * a + 1] % RESULT_SLOTS]) begin
+                fail($sformatf("map word %0d read with ERROR", a));
+            end else if (word !== map_words[a]) begin
+                mismatches++;
+                if (mismatches <= 5) fail($sformatf("map word %0d is %h, expected %h", a, word, map_words[a]));
+            end
+        end
+        if (mismatches > 5) fail($sformatf("%0d map words differ", mismatches));
+    endtask
+
+    // Registers once the stream has settled, against the model's values and compare masks
+    task automatic check_registers();
+        for (int i = 0; i < 20; i++) begin
+            reg_expect(final_registers[i][76:64], final_registers[i][31:0], final_registers[i][63:32]);
+        end
+        reg_expect(REG_FRAME_COUNT, counts[3]);
+        reg_expect(REG_TAG_DROP, counts[4]);
+        reg_expect(REG_FRAME_ERROR, counts[5]);
+        if (counts[6] !== '1) reg_expect(REG_PIVOT_CLAMP, counts[6]);
+    endtask
+
+    // Every expected word arrives, then nothing more
+    task automatic finish_stream(longint limit);
+        while (detection_index < expected_words) begin
+            wait_words(words_received + 1, limit);
+        end
+        repeat (2000) @(negedge clk);
+    endtask
+
+    task automatic start_run(string case_name);
+        load_case(case_name);
+        reset_both();
+        repeat (20) @(negedge clk);
+        apply_setup();
+    endtask
+
+    task automatic print_update_figures();
+        if (updates_written == 0) begin
+            fail("no complete update was written to the power map");
+            return;
+        end
+        figure("update_cycles", longint'(longest_update / clock_period_ns + 0.5));
+        figure("cell_interval_cycles", longint'(longest_cell_interval / clock_period_ns + 0.5));
+    endtask
+
+    // The power window starts after the first trigger and carries the same ingest traffic in
+    // the workload and idle runs, so it is fixed in cycles rather than ended by the update.
+    task automatic print_power_window();
+        figure("power_from_ns", longint'(first_trigger_time + 1_000 * clock_period_ns));
+        figure("power_to_ns", longint'(first_trigger_time + 41_000 * clock_period_ns));
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    task automatic run_workload();
+        start_run("workload");
+        play_case();
+        finish_stream(150_000);
+        compare_map();
+        check_registers();
+        if (irq !== 1'b0) fail("irq high with IRQ_ENABLE at 0");
+        reg_write(REG_IRQ_ENABLE, 32'h3);
+        repeat (8) @(negedge hclk);
+        if (irq !== 1'b1) fail("irq low with UPDATE_DONE and DETECTION pending and enabled");
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        repeat (8) @(negedge hclk);
+        if (irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
+        print_update_figures();
+        print_power_window();
+        if (updates_written != expected_updates) begin
+            fail($sformatf("%0d updates written to the power map, expected %0d", updates_written, expected_updates));
+        end
+    endtask
+
+    // The case holds CTRL.FREEZE from its setup and releases it after the traffic
+    task automatic run_idle();
+        start_run("idle");
+        if (!processing_stopped) fail("case idle does not start frozen");
+        fork
+            begin
+                while (triggers == 0 || $realtime < first_trigger_time + 41_000 * clock_period_ns) @(negedge clk);
+                if (!processing_stopped) fail("freeze released inside the power window");
+                if (words_received != 0) fail("detection words during the hold");
+                if (updates_written != 0) fail("power map written during the hold");
+                print_power_window();
+            end
+        join_none
+        play_case();
+        finish_stream(150_000);
+        compare_map();
+        check_registers();
+    endtask
+
+    // The queue fills to its hold point with det_ready low, and the hold must stop processing
+    task automatic run_backpressure();
+        longint start;
+        logic [31:0] status;
+        int first_words;
+        start_run("workload");
+        first_words = first_closing_index() + 1;
+        ready_mode = READY_LOW;
+        start_feed();
+        start = cycle;
+        while (det_valid !== 1'b1) begin
+            @(negedge clk);
+            if (cycle - start > 400_000) begin
+                fail("no detection word offered");
+                finish_run();
+            end
+        end
+        repeat (1500) @(negedge clk);
+        reg_read(REG_STATUS, status);
+        if (first_words > 6 && !status[STATUS_UPDATE_BUSY]) fail("update finished although the queue was full");
+        if (first_words <= 6) note($sformatf("only %0d words in the first update, the queue never fills", first_words));
+        processing_stopped = first_words > 6;
+        repeat (1500) @(negedge clk);
+        processing_stopped = 0;
+        if (words_received != 0) fail("word taken while det_ready was low");
+        ready_mode = READY_TOGGLE;
+        wait_words(first_words, 100_000);
+        ready_mode = READY_RANDOM;
+        finish_stream(150_000);
+        wait_feed();
+        compare_map();
+        check_registers();
+    endtask
+
+    // Freezes during the cells and during CFAR, each with map reads while held
+    task automatic freeze_once(int offset, bit compare_written);
+        int          tags [4];
+        int          addresses [4];
+        logic [63:0] word;
+        repeat (offset) @(negedge clk);
+        set_freeze(1);
+        for (int k = 0; k < 2; k++) begin
+            addresses[k] = $urandom_range(0, MAP_WORDS - 1);
+            tags[2 * k]     = ahb_post(0, MAP_BASE + 13'(8 * addresses[k]), 32'd0);
+            tags[2 * k + 1] = ahb_post(0, MAP_BASE + 13'(8 * addresses[k] + 4), 32'd0, 3'b010, 0, 1);
+        end
+        for (int k = 0; k < 2; k++) begin
+            ahb_wait(tags[2 * k]);
+            ahb_wait(tags[2 * k + 1]);
+            word = {result_data[tags[2 * k + 1] % RESULT_SLOTS], result_data[tags[2 * k] % RESULT_SLOTS]};
+            if (result_error[tags[2 * k] % RESULT_SLOTS]) fail("map read during a hold ended with ERROR");
+            if (compare_written && words_written[addresses[k]] && word !== map_words[addresses[k]]) begin
+                fail($sformatf("map word %0d read during a hold is %h, expected %h",
+                               addresses[k], word, map_words[addresses[k]]));
+            end
+        end
+        repeat ($urandom_range(0, 30)) @(negedge clk);
+        set_freeze(0);
+    endtask
+
+    task automatic run_freeze_map();
+        int  freezes;
+        bit  last;
+        start_run("workload");
+        ready_mode = READY_RANDOM;
+        start_feed();
+        freezes = 0;
+        for (int u = 0; u < expected_updates; u++) begin
+            last = u == expected_updates - 1;
+
+            // During the cells
+            while (!update_open) @(negedge clk);
+            while (update_open && pairs_written < 170) begin
+                freeze_once(0, last);
+                freezes++;
+                repeat (4000 + $urandom_range(0, 17)) @(negedge clk);
+            end
+
+            // During CFAR, one cycle later each time
+            while (update_open) @(negedge clk);
+            for (int k = 0; closing_received <= u && k < 12; k++) begin
+                freeze_once(k % 6, last);
+                freezes++;
+            end
+        end
+        wait_feed();
+        finish_stream(150_000);
+        note($sformatf("%0d freezes", freezes));
+        compare_map();
+        check_registers();
+    endtask
+
+    task automatic run_ahb();
+        logic [31:0] data;
+        logic [31:0] value;
+        int          outcome;
+        int          tags [24];
+        logic [31:0] expected_reads [24];
+        int          tag;
+        logic [12:0] address;
+        logic [12:0] rw_registers [10] = '{REG_CTRL, REG_IRQ_ENABLE, REG_UPDATE_EVERY, REG_BG_SHIFT,
+                                            REG_BREATH_WIDTH, REG_LOADING, REG_MOTION_BINS0,
+                                            REG_MOTION_BINS1, REG_CFAR_CTRL, REG_CFAR_OFFSET};
+        logic [31:0] patterns [8] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A,
+                                      32'h0000_0041, 32'h0000_0F00, 32'h0000_0900, 32'h0000_0002};
+
+        load_case("workload");
+        reset_both();
+        repeat (300) @(negedge clk);
+
+        // Reset values
+        for (int i = 0; i < 20; i++) reg_expect(13'(i * 4), reset_value(13'(i * 4)));
+        reg_expect(REG_STATUS, 32'h0);
+        foreach (rw_registers[i]) reg_expect(rw_registers[i], reset_value(rw_registers[i]));
+        reg_expect(13'h050, 32'h0);
+        reg_expect(13'h0FC, 32'h0);
+        reg_expect(13'hFFC, 32'h0);
+
+        // Read and write, with clamps
+        foreach (rw_registers[i]) begin
+            foreach (patterns[p]) begin
+                value = (rw_registers[i] == REG_CTRL) ? patterns[p] & 32'h2 : patterns[p];
+                reg_write(rw_registers[i], value);
+                reg_expect(rw_registers[i], stored_value(rw_registers[i], value));
+            end
+            value = $urandom;
+            if (rw_registers[i] == REG_CTRL) value = value & 32'h2;
+            reg_write(rw_registers[i], value);
+        end
+        check_settings();
+
+        // Read-only and unlisted words ignore writes
+        for (int i = 0; i < 20; i++) begin
+            address = 13'(i * 4);
+            if (!is_setting(address) && address != REG_STATUS && address != REG_IRQ_STATUS) begin
+                reg_write(address, 32'hFFFF_FFFF);
+                reg_expect(address, reset_value(address));
+            end
+        end
+        reg_write(13'h050, 32'hFFFF_FFFF);
+        reg_expect(13'h050, 32'h0);
+        reg_write(13'hFFC, 32'hFFFF_FFFF);
+        reg_expect(13'hFFC, 32'h0);
+        reg_write(REG_STATUS, 32'hFFFF_FFFF);
+        reg_expect(REG_STATUS, 32'h0);
+        check_settings();
+
+        // Back-to-back transfers with IDLE and BUSY cycles between some of them
+        for (int i = 0; i < 24; i++) begin
+            address = rw_registers[1 + i % 9];
+            if (i % 2 == 0) begin
+                value = $urandom;
+                tags[i] = ahb_post(1, address, value, 3'b010, (i % 6 == 4) ? 1 : 0, i % 3 != 0, i % 12 == 4);
+                register_model[address[6:2]] = stored_value(address, value);
+            end else begin
+                tags[i] = ahb_post(0, address, 32'd0, 3'b010, (i % 7 == 3) ? 2 : 0, 1);
+                expected_reads[i] = register_model[address[6:2]];
+            end
+        end
+        for (int i = 0; i < 24; i++) begin
+            ahb_wait(tags[i]);
+            if (result_error[tags[i] % RESULT_SLOTS]) fail($sformatf("burst transfer %0d ended with ERROR", i));
+            address = rw_registers[1 + i % 9];
+            if (i % 2 == 1 && result_data[tags[i] % RESULT_SLOTS] !== expected_reads[i]) begin
+                fail($sformatf("burst read %0d of %h is %h, expected %h", i, address,
+                               result_data[tags[i] % RESULT_SLOTS], expected_reads[i]));
+            end
+        end
+        update_every = int'(register_model[REG_UPDATE_EVERY[6:2]]);
+        check_settings();
+
+        // Transfers for another slave
+        for (int i = 0; i < 6; i++) begin
+            tag = ahb_post(1, REG_LOADING, $urandom, 3'b010, 0, 0, 0, 1);
+            ahb_wait(tag);
+        end
+        check_settings();
+
+        // ERROR responses, with the next transfer kept and then cancelled
+        for (int c = 0; c < 2; c++) begin
+            cancel_on_error = c;
+            for (int size = 0; size < 8; size++) begin
+                if (size == 2) continue;
+                tags[0] = ahb_post(1, REG_LOADING, $urandom, 3'(size));
+                tags[1] = ahb_post(0, REG_LOADING, 32'd0, 3'(size), 0, 1);
+                tags[2] = ahb_post(0, REG_ID, 32'd0);
+                for (int k = 0; k < 3; k++) ahb_wait(tags[k]);
+                if (!result_error[tags[0] % RESULT_SLOTS]) fail($sformatf("size %0d write not answered ERROR", size));
+                if (!c && !result_error[tags[1] % RESULT_SLOTS]) fail($sformatf("size %0d read not answered ERROR", size));
+                if (!result_cut[tags[2] % RESULT_SLOTS]
+                    && (result_error[tags[2] % RESULT_SLOTS] || result_data[tags[2] % RESULT_SLOTS] !== ID_VALUE)) begin
+                    fail("transfer after an ERROR response went wrong");
+                end
+            end
+            tags[0] = ahb_post(1, MAP_BASE + 13'h010, 32'h1234_5678);
+            tags[1] = ahb_post(1, MAP_BASE + 13'hFFC, 32'h1234_5678);
+            tags[2] = ahb_post(0, MAP_BASE + 13'h010, 32'd0);
+            for (int k = 0; k < 3; k++) ahb_wait(tags[k]);
+            if (!result_error[tags[0] % RESULT_SLOTS]) fail("map write not answered ERROR");
+            if (!c && !result_error[tags[1] % RESULT_SLOTS]) fail("map write not answered ERROR");
+            if (!result_cut[tags[2] % RESULT_SLOTS] && result_error[tags[2] % RESULT_SLOTS]) fail("map read answered ERROR");
+        end
+        cancel_on_error = 0;
+        check_settings();
+
+        // Write and read back in the first cycle after hresetn rises
+        for (int k = 0; k < 4; k++) begin
+            @(posedge hclk);
+            #($urandom_range(1, 15));
+            hresetn = 1'b0;
+            #(FABRIC_RESET_MIN + $urandom_range(0, 20));
+            value = $urandom;
+            tags[0] = ahb_post(1, REG_CFAR_OFFSET, value);
+            tags[1] = ahb_post(0, REG_CFAR_OFFSET, 32'd0, 3'b010, 0, 1);
+            release_fabric_reset();
+            ahb_wait(tags[0]);
+            ahb_wait(tags[1]);
+            if (result_error[tags[0] % RESULT_SLOTS] || result_error[tags[1] % RESULT_SLOTS]) begin
+                fail("first transfer after hresetn answered ERROR");
+            end else if (result_data[tags[1] % RESULT_SLOTS] !== (value & 32'hFFFF)) begin
+                fail($sformatf("first write after hresetn reads back %h, expected %h",
+                               result_data[tags[1] % RESULT_SLOTS], value & 32'hFFFF));
+            end
+            register_model[REG_CFAR_OFFSET[6:2]] = value & 32'hFFFF;
+        end
+        check_settings();
+
+        // Sticky status bits, interrupt and clear by writing one
+        reg_write(REG_IRQ_ENABLE, 32'h4);
+        reg_write(REG_CTRL, 32'h1);
+        @(negedge clk);
+        offer_sample(2'd3, 5'd19, 32'h0100_0100);
+        offer_sample(2'd1, 5'd25, 32'h0100_0100);
+        offer_sample(2'd0, 5'd0, 32'h0100_0100);
+        offer_sample(2'd3, 5'd19, 32'h0100_0100);
+        repeat (20) @(negedge clk);
+        reg_expect(REG_STATUS, 32'h0000_0811, 32'h0000_081F);
+        reg_expect(REG_TAG_DROP, 32'd1);
+        reg_expect(REG_FRAME_ERROR, 32'd1);
+        reg_expect(REG_FRAME_COUNT, 32'd1);
+        reg_expect(REG_IRQ_STATUS, 32'h4, 32'h7);
+        repeat (6) @(negedge hclk);
+        if (irq !== 1'b1) fail("irq low with IRQ_STATUS.ERROR enabled");
+        reg_write(REG_IRQ_ENABLE, 32'h0);
+        repeat (6) @(negedge hclk);
+        if (irq !== 1'b0) fail("irq high with every source disabled");
+        reg_write(REG_IRQ_ENABLE, 32'h4);
+        reg_write(REG_STATUS, 32'h0000_0000);
+        reg_expect(REG_STATUS, 32'h0000_0011, 32'h0000_001F);
+        reg_write(REG_STATUS, 32'h0000_0010);
+        reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_001F);
+        reg_write(REG_STATUS, 32'h0000_0001);
+        reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_001F);
+        reg_write(REG_IRQ_STATUS, 32'h0000_0004);
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'h7);
+        repeat (6) @(negedge hclk);
+        if (irq !== 1'b0) fail("irq stays high after IRQ_STATUS was cleared");
+        reg_expect(REG_TAG_DROP, 32'd1);
+        reg_expect(REG_FRAME_ERROR, 32'd1);
+
+        // Map reads with no update behind them answer OKAY
+        for (int a = 0; a < 16; a++) begin
+            ahb_access(0, MAP_BASE + 13'(a * 4), 32'd0, data, outcome);
+            if (outcome != 0) fail("map read answered ERROR");
+        end
+        check_settings();
+    endtask
+
+    // Reset of one domain during a transfer through the bridge
+    task automatic reset_during_transfer(bit core, bit write, bit parity, int step);
+        logic [31:0] value;
+        logic [31:0] old_value;
+        logic [31:0] data;
+        int          outcome;
+        int          tag;
+        int          tags [2];
+        realtime     length;
+
+        // Known state and toggle parity
+        reg_read(REG_LOADING, old_value);
+        if (old_value !== register_model[REG_LOADING[6:2]]) fail($sformatf("LOADING %h before the reset, expected %h", old_value, register_model[REG_LOADING[6:2]]));
+        if ((transfers_since_reset % 2) != parity) reg_read(REG_ID, data);
+
+        value = {8'd0, 24'($urandom)};
+        @(negedge hclk);
+        tag = ahb_post(write, REG_LOADING, value);
+        @(negedge hclk);
+        #(step * clock_period_ns + $urandom_range(0, 7));
+        length = core ? CORE_RESET_MIN : FABRIC_RESET_MIN;
+        if (core) begin
+            rst_n = 1'b0;
+            transfers_since_reset = 0;
+        end else begin
+            hresetn = 1'b0;
+        end
+        #(length + $urandom_range(0, 3));
+
+        // Access in the first cycle after the reset ends
+        tags[0] = ahb_post(1, REG_CFAR_OFFSET, 32'h0000_0ABC ^ step);
+        tags[1] = ahb_post(0, REG_CFAR_OFFSET, 32'd0, 3'b010, 0, 1);
+        if (core) begin
+            core_reset_state();
+            @(posedge hclk);
+            release_core_reset($urandom_range(1, 9));
+        end else begin
+            release_fabric_reset();
+        end
+        ahb_wait(tag);
+        ahb_wait(tags[0]);
+        ahb_wait(tags[1]);
+
+        if (core) begin
+            // The register file is back at reset, whatever the cut transfer did
+            if (!result_error[tags[0] % RESULT_SLOTS]) register_model[REG_CFAR_OFFSET[6:2]] = (32'h0000_0ABC ^ step);
+            if (!result_error[tags[1] % RESULT_SLOTS]
+                && result_data[tags[1] % RESULT_SLOTS] !== register_model[REG_CFAR_OFFSET[6:2]]) begin
+                fail($sformatf("first read after core reset (step %0d) is %h, expected %h", step,
+                               result_data[tags[1] % RESULT_SLOTS], register_model[REG_CFAR_OFFSET[6:2]]));
+            end
+            if (!write && !result_error[tag % RESULT_SLOTS] && !result_cut[tag % RESULT_SLOTS]
+                && result_data[tag % RESULT_SLOTS] !== old_value) begin
+                fail($sformatf("read cut by core reset returned %h with OKAY", result_data[tag % RESULT_SLOTS]));
+            end
+            for (int retry = 0; retry < 50; retry++) begin
+                ahb_access(0, REG_ID, 32'd0, data, outcome);
+                if (outcome == 0) break;
+                repeat (2) @(negedge hclk);
+            end
+            if (outcome != 0 || data !== ID_VALUE) fail($sformatf("no access after core reset (step %0d)", step));
+        end else begin
+            // The core kept running, and the cut write may or may not have landed
+            if (result_error[tags[0] % RESULT_SLOTS] || result_error[tags[1] % RESULT_SLOTS]) begin
+                fail($sformatf("first transfer after hresetn (step %0d) answered ERROR", step));
+            end else begin
+                register_model[REG_CFAR_OFFSET[6:2]] = 32'h0000_0ABC ^ step;
+                if (result_data[tags[1] % RESULT_SLOTS] !== register_model[REG_CFAR_OFFSET[6:2]]) begin
+                    fail($sformatf("first write after hresetn (step %0d) reads back %h", step, result_data[tags[1] % RESULT_SLOTS]));
+                end
+            end
+            if (write) begin
+                reg_read(REG_LOADING, data);
+                if (data !== old_value && data !== value) fail($sformatf("LOADING %h after a cut write of %h over %h", data, value, old_value));
+                register_model[REG_LOADING[6:2]] = data;
+            end
+        end
+
+        // No transfer from before the reset surfaces later
+        repeat (40) @(negedge hclk);
+        check_settings();
+        repeat (2) begin
+            value = {8'd0, 24'($urandom)};
+            reg_write(REG_LOADING, value);
+            reg_expect(REG_LOADING, value);
+        end
+        repeat (40) @(negedge hclk);
+        reg_expect(REG_LOADING, register_model[REG_LOADING[6:2]]);
+    endtask
+
+    task automatic both_resets_from_random_start(int round);
+        int          tag;
+        int          tags [2];
+        logic [31:0] data;
+        int          outcome;
+        realtime     start;
+
+        // A random transfer in flight, then both resets at their minimum length
+        repeat ($urandom_range(0, 400)) @(negedge clk);
+        tag = ahb_post($urandom_range(0, 1), REG_LOADING, $urandom);
+        #($urandom_range(0, 200));
+        start = $realtime;
+        rst_n   = 1'b0;
+        #($urandom_range(0, 3));
+        hresetn = 1'b0;
+        core_reset_state();
+        #(CORE_RESET_MIN);
+        tags[0] = ahb_post(1, REG_BG_SHIFT, 32'h9);
+        tags[1] = ahb_post(0, REG_BG_SHIFT, 32'd0, 3'b010, 0, 1);
+        release_fabric_reset();
+        release_core_reset($urandom_range(1, 9));
+        ahb_wait(tag);
+        ahb_wait(tags[0]);
+        ahb_wait(tags[1]);
+        if (!result_error[tags[0] % RESULT_SLOTS]) register_model[REG_BG_SHIFT[6:2]] = 32'h9;
+        if (!result_error[tags[1] % RESULT_SLOTS] && result_data[tags[1] % RESULT_SLOTS] !== register_model[REG_BG_SHIFT[6:2]]) begin
+            fail($sformatf("round %0d: first read after both resets is %h", round, result_data[tags[1] % RESULT_SLOTS]));
+        end
+        for (int retry = 0; retry < 50; retry++) begin
+            ahb_access(0, REG_ID, 32'd0, data, outcome);
+            if (outcome == 0) break;
+        end
+        if (outcome != 0) fail("no access after both resets");
+        repeat (300) @(negedge clk);
+        for (int i = 0; i < 20; i++) begin
+            if (13'(i * 4) != REG_STATUS && !is_setting(13'(i * 4))) reg_expect(13'(i * 4), reset_value(13'(i * 4)));
+        end
+        reg_expect(REG_STATUS, 32'h0);
+        check_settings();
+        if (det_valid !== 1'b0) fail("det_valid after both resets");
+    endtask
+
+    task automatic run_resets();
+        int       steps;
+        longint   start;
+        realtime  began;
+        int       tag;
+        int       prefix;
+        int       first_words;
+
+        load_case("workload");
+        reset_both();
+        repeat (300) @(negedge clk);
+
+        // Length of one bridge transfer, in core cycles
+        began = $realtime;
+        tag = ahb_post(1, REG_LOADING, 32'h55);
+        ahb_wait(tag);
+        register_model[REG_LOADING[6:2]] = 32'h55;
+        steps = int'(($realtime - began) / clock_period_ns) + 4;
+        note($sformatf("bridge write takes %0d core cycles", steps - 4));
+
+        // Each reset alone in every cycle of a read and a write, at both toggle parities
+        for (int core = 0; core < 2; core++) begin
+            for (int write = 0; write < 2; write++) begin
+                for (int parity = 0; parity < 2; parity++) begin
+                    for (int step = 0; step < steps; step++) begin
+                        reset_during_transfer(core, write, parity, step);
+                    end
+                end
+            end
+        end
+
+        // Fabric reset alone in mid-update: the core goes on and its results stay exact
+        reset_both();
+        repeat (20) @(negedge clk);
+        apply_setup();
+        ready_mode = READY_RANDOM;
+        start_feed();
+        while (triggers == 0) @(negedge clk);
+        repeat (20_000) @(negedge clk);
+        #($urandom_range(0, 20));
+        hresetn = 1'b0;
+        #(FABRIC_RESET_MIN);
+        tag = ahb_post(0, REG_CTRL, 32'd0);
+        release_fabric_reset();
+        ahb_wait(tag);
+        if (result_error[tag % RESULT_SLOTS] || result_data[tag % RESULT_SLOTS] !== register_model[REG_CTRL[6:2]]) begin
+            fail("CTRL lost or unreadable after a fabric reset alone");
+        end
+        check_settings();
+
+        // Core reset alone while detection words wait in the queue
+        first_words = first_closing_index() + 1;
+        while (updates_written == 0) @(negedge clk);
+        ready_mode = READY_RANDOM;
+        while (words_received < first_words / 2) @(negedge clk);
+        ready_mode = READY_LOW;
+        repeat (500) @(negedge clk);
+        prefix = words_received;
+        feed_stop = 1;
+        #($urandom_range(0, 9));
+        pulse_core_reset(CORE_RESET_MIN);
+        @(negedge clk);
+        if (det_valid !== 1'b0 || cir_ready !== 1'b0) fail("ports active just after a core reset");
+        ready_mode = READY_ALWAYS;
+        repeat (3000) @(negedge clk);
+        if (words_received != prefix) fail("detection words after a core reset emptied the queue");
+        if (detection_index != prefix) fail("words before the core reset differ from the model");
+        wait_feed();
+        feed_stop = 0;
+        reg_expect(REG_STATUS, 32'h0, 32'h0000_1FFF);
+        reg_expect(REG_FRAME_COUNT, 32'd0);
+        reg_expect(REG_UPDATE_COUNT, 32'd0);
+        check_settings();
+
+        // After the clear the core realigns on the first (3, 19)
+        reg_write(REG_CTRL, 32'h1);
+        @(negedge clk);
+        start = cycle;
+        for (int i = 0; i < 240; i++) begin
+            offer_sample(2'(i % 4), 5'((i / 4) % 20), $urandom);
+        end
+        reg_expect(REG_FRAME_COUNT, 32'd2);
+        reg_expect(REG_FRAME_ERROR, 32'd0);
+        reg_expect(REG_STATUS, 32'h800, 32'h0000_1FFF);
+
+        // Both resets together at their minimum length from a random start
+        for (int round = 0; round < 4; round++) begin
+            feed_stop = 0;
+            feeding   = 1;
+            fork
+                begin
+                    @(negedge clk);
+                    for (int i = 0; i < 400 && !feed_stop; i++) begin
+                        offer_sample(2'(i % 4), 5'((i / 4) % 20), $urandom);
+                    end
+                    feeding = 0;
+                end
+            join_none
+            if (round > 0) reg_write(REG_CTRL, 32'h1);
+            both_resets_from_random_start(round);
+            feed_stop = 1;
+            wait_feed();
+            feed_stop = 0;
+        end
+    endtask
+
+    task automatic run_framing();
+        start_run("framing");
+        ready_mode = READY_RANDOM;
+        play_case();
+        finish_stream(150_000);
+        check_frame_counters();
+        if (expected_updates > 0) compare_map();
+        check_registers();
+    endtask
+
+    // Frames straight after the trigger overwrite range bin 0 before its load
+    task automatic run_overrun();
+        logic [31:0] status;
+        start_run("overrun");
+        ready_mode = READY_RANDOM;
+        play_case();
+        finish_stream(150_000);
+        compare_map();
+        check_registers();
+        note($sformatf("%0d detections of the overrun update, %0d closing records flagged",
+                       detections_in_update, overrun_records));
+        if (overrun_records == 0) fail("no closing record carries the overrun flag");
+        reg_read(REG_STATUS, status);
+        if (!status[STATUS_OVERRUN]) fail("STATUS.OVERRUN not set");
+        reg_write(REG_STATUS, 32'h0000_0002);
+        reg_expect(REG_STATUS, status & ~32'h2, 32'h1F);
+        reg_write(REG_STATUS, 32'h0000_001F);
+        reg_expect(REG_STATUS, 32'h0, 32'h1F);
+        reg_expect(REG_IRQ_STATUS, 32'h4, 32'h4);
+        reg_write(REG_IRQ_STATUS, 32'h0000_0004);
+        reg_expect(REG_IRQ_STATUS, 32'h0, 32'h4);
+    endtask
+
+    task automatic run_zero_loading();
+        start_run("zero_loading");
+        play_case();
+        finish_stream(150_000);
+        compare_map();
+        check_registers();
+        reg_expect(REG_STATUS, {29'd0, counts[6] != 0, 2'd0}, 32'h4);
+        reg_write(REG_STATUS, 32'h4);
+        reg_expect(REG_STATUS, 32'h0, 32'h4);
+        reg_expect(REG_PIVOT_CLAMP, counts[6]);
+    endtask
+
+    task automatic run_bist_case();
+        logic [31:0] status;
+        start_run("bist");
+        ready_mode = READY_RANDOM;
+        play_case();
+        finish_stream(150_000);
+        compare_map();
+        check_registers();
+        if (bist_done !== 1'b1 || bist_fail !== 8'h00) fail($sformatf("bist_done %b bist_fail %b", bist_done, bist_fail));
+        if (!bist_seen) fail("the case has no BIST");
+        for (int m = 0; m < 8; m++) begin
+            if (bist_enable_changes[m] != 2) begin
+                fail($sformatf("macro %0d saw %0d A_BIST_EN changes, expected 2", m, bist_enable_changes[m]));
+            end
+        end
+        note($sformatf("A_BIST_EN rule checked at %0d changes, %0d aborted updates", bist_enable_checked, aborts_received));
+    endtask
+
+    task automatic run_settings();
+        start_run("settings");
+        hold_at_trigger        = 1;
+        hold_at_trigger_cycles = 3000;
+        ready_mode = READY_RANDOM;
+        play_case();
+        finish_stream(150_000);
+        compare_map();
+        check_registers();
+        check_settings();
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    initial begin
+        real period;
+        int  seed;
+
+        rst_n         = 1'b1;
+        hresetn       = 1'b1;
+        cir_valid     = 1'b0;
+        cir_data      = 32'd0;
+        cir_ant       = 2'd0;
+        cir_bin       = 5'd0;
+        det_ready     = 1'b0;
+        scan_en       = 1'b0;
+        test_mode     = 1'b0;
+        bist_start    = 1'b0;
+        ahb_hwdata    = 32'd0;
+        drive_idle();
+        ahb_hsel      = 1'b0;
+        cycle         = 0;
+        errors        = 0;
+        ready_mode    = READY_ALWAYS;
+        reset_register_model();
+
+        if ($value$plusargs("period_ns=%f", period)) clock_period_ns = period;
+        clock_period = clock_period_ns;
+        if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        void'($value$plusargs("error_limit=%d", error_limit));
+
+        case (test_name)
+            "workload":     run_workload();
+            "idle":         run_idle();
+            "backpressure": run_backpressure();
+            "freeze_map":   run_freeze_map();
+            "ahb":          run_ahb();
+            "resets":       run_resets();
+            "framing":      run_framing();
+            "overrun":      run_overrun();
+            "zero_loading": run_zero_loading();
+            "bist":         run_bist_case();
+            "settings":     run_settings();
+            default:        fail($sformatf("unknown test %s", test_name));
+        endcase
+
+        if (macro_rule_errors + hold_errors + map_write_errors > 0) begin
+            fail("SRAM monitor errors");
+        end
+        finish_run();
+    end
+
+endmodule
