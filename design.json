@@ -73,6 +73,7 @@
       "+test=overrun",
       "+test=zero_loading",
       "+test=bist",
+      "+test=bist_fault",
       "+test=settings"
     ]
   },

@@ -115,6 +115,11 @@ def zero_frame():
     return [(a, r, 0) for r in range(RANGE_BINS) for a in range(ANTENNAS)]
 
 
+def level_frame(level):
+    """Every sample at one value, as a clutter step that the background has not followed."""
+    return [(a, r, pack_iq(level)) for r in range(RANGE_BINS) for a in range(ANTENNAS)]
+
+
 def shuffled(samples, rng):
     """Same frame in another order, still ending with (3, 19)."""
     body = list(samples[:-1])
@@ -382,9 +387,13 @@ def case_framing():
         index += 1
     case.wait()
 
-    # two more updates, six frames apart
-    for _ in range(2):
-        for _ in range(6):
+    # UPDATE_EVERY changed with the window full, so the next trigger depends on the residue
+    for before, every, after in ((3, 5, 2), (2, 4, 1)):
+        for _ in range(before):
+            case.frame(shuffled(cabin.frame(time), rng))
+            time += 1
+        case.write(UPDATE_EVERY, every)
+        for _ in range(after):
             case.frame(shuffled(cabin.frame(time), rng))
             time += 1
         case.wait()
@@ -410,6 +419,12 @@ def case_bist():
     return case
 
 
+STEP_LEVEL = complex(32000, -32000)
+STEP_UP    = 24
+STEP_DOWN  = 32
+STEP_END   = 40
+
+
 def case_overrun():
     setup = BASE_SETUP + [(UPDATE_EVERY, 64)]
     case = Case("overrun", setup)
@@ -422,8 +437,15 @@ def case_overrun():
         time += 1
     case.wait()
 
+    # Clutter steps to full scale and back saturate the residual at both ends
     while case.frames_stored() < 2 * WINDOW:
-        case.frame(cabin.frame(time))
+        stored = case.frames_stored() - WINDOW
+        if STEP_UP <= stored < STEP_DOWN:
+            case.frame(level_frame(STEP_LEVEL))
+        elif STEP_DOWN <= stored < STEP_END:
+            case.frame(level_frame(-STEP_LEVEL))
+        else:
+            case.frame(cabin.frame(time))
         time += 1
     case.wait()
     return case

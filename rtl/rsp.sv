@@ -3,7 +3,7 @@
 // ============================================================================
 
 module rsp #(
-    parameter  int LANES       = 4,
+    parameter  int LANES       = 2,
     localparam int SCAN_CHAINS = 18
 ) (
     // Clocks and resets

@@ -714,7 +714,7 @@ module rsp_tb;
         end
     endtask
 
-    task automatic run_bist();
+    task automatic run_bist(logic [7:0] expected_fail = 8'h00);
         longint start;
         bist_start = 1'b1;
         repeat (4) @(negedge clk);
@@ -733,7 +733,7 @@ module rsp_tb;
                 finish_run();
             end
         end
-        if (bist_fail !== 8'h00) fail($sformatf("bist_fail %b", bist_fail));
+        if (bist_fail !== expected_fail) fail($sformatf("bist_fail %b, expected %b", bist_fail, expected_fail));
         note($sformatf("BIST took %0d cycles", cycle - start));
         aligned        = 0;
         frames         = 0;
@@ -744,7 +744,7 @@ module rsp_tb;
         abandon_update();
         reg_expect(REG_STATUS, 32'h0, 32'h0000_0E00);
         reg_expect(REG_FRAME_COUNT, 32'd0);
-        reg_expect(REG_BIST_STATUS, 32'h100, 32'h3FF);
+        reg_expect(REG_BIST_STATUS, {23'd0, 1'b1, expected_fail}, 32'h3FF);
     endtask
 
     // The case writes its setup again after a core reset
@@ -981,6 +981,8 @@ module rsp_tb;
     task automatic run_freeze_map();
         int  freezes;
         bit  last;
+        bit  load_frozen;
+        int  reads;
         start_run("workload");
         ready_mode = READY_RANDOM;
         start_feed();
@@ -989,11 +991,19 @@ module rsp_tb;
             last = u == expected_updates - 1;
 
             // During the cells
+            // One gap ends early at the first FFT read of history4, so that a hold meets
+            // reads in flight to a bank whose captured word is still waiting to be used.
             while (!update_open) @(negedge clk);
+            load_frozen = 0;
             while (update_open && pairs_written < 170) begin
                 freeze_once(0, last);
                 freezes++;
-                repeat (4000 + $urandom_range(0, 17)) @(negedge clk);
+                reads = history_reads[4];
+                repeat (4000 + $urandom_range(0, 17)) begin
+                    @(negedge clk);
+                    if (!load_frozen && history_reads[4] != reads) break;
+                end
+                if (history_reads[4] != reads) load_frozen = 1;
             end
 
             // During CFAR, one cycle later each time
@@ -1499,6 +1509,42 @@ module rsp_tb;
         check_settings();
     endtask
 
+    // One stuck cell per BIST, then a clean BIST that must clear every fail bit
+    task automatic run_bist_fault();
+        // Macro, address, bit, stuck value
+        // The background gets one fault in every byte slice of its compare, at bit 5 of each.
+        int faults [16][4] = '{
+            '{ 0,   0,  0, 1},
+            '{ 1, 511, 63, 0},
+            '{ 2, 200, 31, 1},
+            '{ 3,  77, 32, 0},
+            '{ 4, 300, 17, 1},
+            '{ 5,  63, 40, 0},
+            '{ 5,   0,  5, 1},
+            '{ 6,   0,  5, 1},
+            '{ 6, 255, 13, 0},
+            '{ 6,  79, 21, 1},
+            '{ 6, 128, 29, 0},
+            '{ 6,   1, 37, 1},
+            '{ 6, 254, 45, 0},
+            '{ 7, 359, 47, 1},
+            '{ 7, 511,  8, 0},
+            '{-1,   0,  0, 0}
+        };
+        start_run("bist");
+        repeat (200) @(negedge clk);
+        foreach (faults[f]) begin
+            fault_macro   = faults[f][0];
+            fault_address = faults[f][1];
+            fault_bit     = faults[f][2];
+            fault_value   = faults[f][3];
+            run_bist(fault_macro < 0 ? 8'h00 : 8'(1 << fault_macro));
+        end
+        fault_macro = -1;
+        reg_expect(REG_BIST_STATUS, 32'h100);
+        reg_expect(REG_STATUS, 32'h0, 32'h0000_0E00);
+    endtask
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -1542,6 +1588,7 @@ module rsp_tb;
             "overrun":      run_overrun();
             "zero_loading": run_zero_loading();
             "bist":         run_bist_case();
+            "bist_fault":   run_bist_fault();
             "settings":     run_settings();
             default:        fail($sformatf("unknown test %s", test_name));
         endcase

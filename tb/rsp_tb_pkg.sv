@@ -137,6 +137,13 @@ package rsp_tb_pkg;
     bit [MAP_WORDS-1:0] words_written  = '0;
 
     realtime     last_processing_access_time = 0;
+    int          history_reads [5]           = '{default: 0};
+
+    // Stuck cell that the macro models apply to every read, off while fault_macro is -1
+    int          fault_macro   = -1;
+    int          fault_address = 0;
+    int          fault_bit     = 0;
+    bit          fault_value   = 0;
 
     function automatic int macro_index(string path);
         string names [8] = '{"history0", "history1", "history2", "history3", "history4",
@@ -196,6 +203,11 @@ package rsp_tb_pkg;
         end
     endfunction
 
+    function automatic logic [63:0] stuck_word(int macro, int address, logic [63:0] word);
+        if (macro == fault_macro && address == fault_address) word[fault_bit] = fault_value;
+        return word;
+    endfunction
+
     // An update stopped by BIST or a core reset leaves its map half written
     function automatic void abandon_update();
         update_open = 0;
@@ -204,6 +216,7 @@ package rsp_tb_pkg;
     // Any functional access of a processing SRAM while the bench holds processing
     function automatic void note_access(realtime now, int macro, bit write, bit read);
         if (macro != 6 && !(macro <= 4 && write && !read)) last_processing_access_time = now;
+        if (macro <= 4 && read) history_reads[macro]++;
         if (!processing_stopped) return;
         if (macro == 5 || (macro <= 4 && read) || (macro == 7 && write)) begin
             hold_errors++;

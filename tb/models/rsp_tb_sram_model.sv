@@ -2,7 +2,9 @@
 // rsp_tb_sram_model.sv : Behaviour of the single-port BIST SRAM macros
 // ============================================================================
 
-module rsp_tb_sram_model #(
+module rsp_tb_sram_model
+    import rsp_tb_pkg::*;
+#(
     parameter int ADDRESS_BITS = 9,
     parameter int DATA_BITS    = 64
 ) (
@@ -33,6 +35,7 @@ module rsp_tb_sram_model #(
     logic [DATA_BITS-1:0]    port_data;
     logic [DATA_BITS-1:0]    port_mask;
     logic [DATA_BITS-1:0]    merged;
+    int                      macro = -1;
 
     // BIST port selection
     assign port_clock   = bist_enable ? bist_clock         : clock;
@@ -45,13 +48,15 @@ module rsp_tb_sram_model #(
 
     assign merged = (memory[port_address] & ~port_mask) | (port_data & port_mask);
 
+    initial macro = macro_index($sformatf("%m"));
+
     // A write with the read enable also high returns the merged word
     always @(posedge port_clock) begin
         if (port_enable && port_write) begin
             memory[port_address] <= merged;
-            if (port_read) read_data <= merged;
+            if (port_read) read_data <= DATA_BITS'(stuck_word(macro, int'(port_address), 64'(merged)));
         end else if (port_enable && port_read) begin
-            read_data <= memory[port_address];
+            read_data <= DATA_BITS'(stuck_word(macro, int'(port_address), 64'(memory[port_address])));
         end
     end
 
