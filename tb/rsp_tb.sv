@@ -766,15 +766,22 @@ module rsp_tb;
     bit feeding    = 0;
     int line_index = 0;
 
+    event feed_request;
+
+    // The feeder is its own process rather than a fork, because Verilator's
+    // tracing builds fail on a fork inside this task
     task automatic start_feed();
         feeding = 1;
-        fork
-            begin
-                play_case();
-                feeding = 0;
-            end
-        join_none
+        ->feed_request;
     endtask
+
+    initial begin
+        forever begin
+            @(feed_request);
+            play_case();
+            feeding = 0;
+        end
+    end
 
     task automatic wait_feed();
         while (feeding) @(negedge clk);
