@@ -7,13 +7,14 @@ Runs
 
 Every run that decided something is listed below, with the stage it reached.
 WNS and TNS are setup figures on ``clk`` at the slow corner, hold is the worst
-hold slack at the fast corner, overflow is global-route overflow, and area is
-the standard-cell area. A dash marks a figure that the stage does not give.
+hold slack, overflow is global-route overflow, and area is the standard-cell
+area. A dash marks a figure that the stage does not give.
 
 .. table:: Runs
 
-   ===  =========================  ===========  =======  =========  =======  ========  =====  ===========
-   No.  Run                        Stage        WNS ns   TNS ns     Hold ns  Overflow  DRC    Area um2
-   ===  =========================  ===========  =======  =========  =======  ========  =====  ===========
-   01   Sizing, LANES 2 to 8       synthesis    \-       \-         \-       \-        \-     745,279
-   ===  =========================  ===========  =======  =========  =======  ========  =====  ===========
+   ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
+   No.  Run                          Stage        WNS ns   TNS ns   Hold ns  Overflow  DRC    Area um2
+   ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
+   01   Sizing, LANES 2 to 8         synthesis    \-       \-       \-       \-        \-     745,279
+   02   First placement, LANES 2     placement    0.000    0.000    \-       \-        \-     993,672
+   ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========

@@ -55,3 +55,58 @@ reason = "scan chains are stitched by location after global placement"
 # ============================================================================
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Port budgets set by the interface specification
+# ============================================================================
+[[timing.port]]
+name      = "cir_ready"
+modes     = ["func"]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 9.4]
+driver   = "sg13g2_buf_4"
+load_ff  = 20
+
+[[timing.port]]
+name      = "bist_*"
+modes     = ["func"]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# Shift mode: the scan ports carry the 10 ns budget, functional ports keep their own
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_4"
+load_ff   = 20

@@ -1,0 +1,114 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings of the rsp block
+# ============================================================================
+
+RSP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+RSP_ROOT := $(abspath $(RSP_FLOW)/..)
+RSP_RTL  ?= $(RSP_ROOT)/rtl
+
+export RSP_FLOW
+export RSP_SDC = $(RSP_FLOW)/rsp.sdc
+
+# Stage reports are written by the hooks, so the stock metrics are skipped to save time
+export SKIP_REPORT_METRICS = 1
+
+export DESIGN_NAME     = rsp
+export DESIGN_NICKNAME = rsp
+export PLATFORM        = ihp-sg13g2
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+RSP_MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist \
+             RM_IHPSG13_1P_64x64_c2_bm_bist \
+             RM_IHPSG13_1P_256x48_c2_bm_bist
+
+RSP_KIT        = $(FLOW_HOME)/platforms/$(PLATFORM)
+RSP_MACRO_LIBS ?= $(RSP_KIT)/lib
+
+export ADDITIONAL_LEFS  = $(foreach m,$(RSP_MACROS),$(RSP_KIT)/lef/$(m).lef)
+export ADDITIONAL_GDS   = $(foreach m,$(RSP_MACROS),$(RSP_KIT)/gds/$(m).gds)
+export ADDITIONAL_LIBS  = $(foreach m,$(RSP_MACROS),$(RSP_MACRO_LIBS)/$(m)_slow_1p08V_125C.lib)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(RSP_KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(RSP_KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(RSP_MACROS),$(RSP_MACRO_LIBS)/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(RSP_KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(foreach m,$(RSP_MACROS),$(RSP_MACRO_LIBS)/$(m)_typ_1p20V_25C.lib)
+
+# Synthesis maps against the slow corner, where setup is signed off
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES      = $(sort $(wildcard $(RSP_RTL)/*.sv))
+export SDC_FILE           = $(RSP_SDC)
+export SYNTH_HDL_FRONTEND = slang
+
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 1000
+export ABC_AREA                = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 8511
+
+# Register arrays (the x-vector buffer, the LDL working set) are flops by design
+export SYNTH_MEMORY_MAX_BITS   = 8192
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Empty until RTL freeze, when the measured outline is typed in here
+export RSP_DIE_AREA         =
+export RSP_UTILIZATION      = 54
+export RSP_ASPECT           = 1.4
+export RSP_CORE_INSET       = 15
+export RSP_KEEPOUT_SIZE     = 150
+export RSP_KEEPOUT_CENTRE   = 0.40 0.60
+export RSP_CHANNEL_S        = 120
+export RSP_HALO             = 20
+
+export PRE_FLOORPLAN_TCL    = $(RSP_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL   = $(RSP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO     = $(RSP_HALO) $(RSP_HALO)
+export PDN_TCL              = $(RSP_FLOW)/pdn.tcl
+export POST_PDN_TCL         = $(RSP_FLOW)/floorplan_report.tcl
+export TAPCELL_TCL          = $(RSP_FLOW)/rows.tcl
+export MAKE_TRACKS          = $(RSP_FLOW)/tracks.tcl
+export FASTROUTE_TCL        = $(RSP_FLOW)/fastroute.tcl
+export REMOVE_ABC_BUFFERS   = 1
+
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(RSP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL  = $(RSP_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(RSP_FLOW)/place_report.tcl
+export RSP_SCAN_LENGTH       = 640
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(RSP_FLOW)/cts_repair.tcl
+export SETUP_SLACK_MARGIN     = 0.05
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
+# Routing and finishing
+# ============================================================================
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,62 @@
+# ============================================================================
+# checks.mk : Own checks beside sign-off
+# ============================================================================
+
+PYTHON     ?= python3
+BUILD_PATH ?= $(abspath build/rsp)
+CHECKS     := $(BUILD_PATH)/checks
+RESULTS    := $(BUILD_PATH)/results
+
+# The routed database when there is one, else the placed one
+CHECK_DB   = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb))
+CHECK_SPEF = $(wildcard $(RESULTS)/6_final.spef)
+
+.PHONY: checks check-scan check-xstate check-power-ratio check-hold-paths check-hotspot
+
+checks: check-scan check-xstate check-power-ratio check-hold-paths check-hotspot
+
+# ============================================================================
+# Scan and reset
+# ============================================================================
+
+check-scan:
+	mkdir -p $(CHECKS)/scan
+	if [ -f $(RESULTS)/6_final.v ]; then \
+	    $(PYTHON) scripts/scan_shift.py --netlist $(RESULTS)/6_final.v --work $(CHECKS)/scan; \
+	else \
+	    $(PYTHON) scripts/scan_shift.py --odb $(RESULTS)/3_place.odb --work $(CHECKS)/scan; \
+	fi
+
+check-xstate:
+	scripts/xcheck.sh $(RESULTS)/1_2_yosys.v $(CHECKS)/xstate
+
+# ============================================================================
+# Power
+# ============================================================================
+
+check-power-ratio:
+	$(PYTHON) scripts/power_ratio.py --work $(CHECKS)/power \
+	    $(if $(wildcard $(RESULTS)/6_final.v),--netlist $(RESULTS)/6_final.v --spef $(CHECK_SPEF),--netlist $(RESULTS)/1_2_yosys.v)
+
+check-hotspot:
+	mkdir -p $(CHECKS)
+	RSP_DB=$(CHECK_DB) RSP_OUT=$(CHECKS)/hotspot RSP_SPEF=$(CHECK_SPEF) \
+	    $(if $(wildcard $(CHECKS)/power/workload.saif),RSP_SAIF=$(CHECKS)/power/workload.saif RSP_SAIF_SCOPE=TOP/rsp_tb/dut) \
+	    openroad -exit -no_init -threads 4 scripts/instance_power.tcl > $(CHECKS)/hotspot.log 2>&1 \
+	    || { tail -5 $(CHECKS)/hotspot.log; echo "FAIL hotspot: openroad stopped"; exit 1; }
+	$(PYTHON) scripts/check_hotspot.py --power $(CHECKS)/hotspot/instance_power.rpt \
+	    --placement $(CHECKS)/hotspot/placement.tsv
+
+# ============================================================================
+# Timing of the hold and broadcast
+# ============================================================================
+
+check-hold-paths:
+	mkdir -p $(CHECKS)
+	for corner in slow fast; do \
+	    RSP_DB=$(CHECK_DB) RSP_CORNER=$$corner RSP_SPEF=$(CHECK_SPEF) \
+	        openroad -exit -no_init -threads 4 scripts/report_hold_paths.tcl > $(CHECKS)/hold_paths_$$corner.log 2>&1; \
+	    status=$$?; \
+	    grep -E '^(PASS|FAIL|matched|corner|Error)' $(CHECKS)/hold_paths_$$corner.log; \
+	    [ $$status -eq 0 ] || { echo "FAIL hold paths: $$corner"; exit 1; }; \
+	done
