@@ -61,7 +61,7 @@ export SYNTH_MEMORY_MAX_BITS   = 8192
 # Floorplan
 # ============================================================================
 
-# Empty until RTL freeze, when the measured outline is typed in here
+# Die width and height in um, empty until RTL freeze, when the measured outline is typed in here
 export RSP_DIE_AREA         =
 export RSP_UTILIZATION      = 54
 export RSP_ASPECT           = 1.4
@@ -88,13 +88,13 @@ export MAX_ROUTING_LAYER    = Metal5
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY         = 0.60
-export GPL_TIMING_DRIVEN     = 1
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(RSP_FLOW)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL  = $(RSP_FLOW)/place_repair.tcl
-export POST_DETAIL_PLACE_TCL = $(RSP_FLOW)/place_report.tcl
-export RSP_SCAN_LENGTH       = 640
+export POST_GLOBAL_PLACE_TCL  = $(RSP_FLOW)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(RSP_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(RSP_FLOW)/place_report.tcl
+export RSP_SCAN_LENGTH        = 640
 
 # ============================================================================
 # Clock tree

@@ -44,3 +44,10 @@ against the unit estimates, from the per-unit synthesis of each unit, are:
 No function was removed or added to move the count. At two lanes a lane
 needs 208 cycles for its four steering vectors, against an inversion
 interval of 230 cycles, so the angle scan stays under the inversion time.
+
+Every lane count from 2 to 8 was then built and run through all twelve
+testbench runs with ``scripts/lanes_check.sh``, which copies the RTL with
+the lane count as its default because the testbench may not override
+parameters. All 84 runs passed. The first attempt failed at every count
+because the script left out the kit's clock-gate cell model, which showed
+that a build failure is reported as a failure.

@@ -49,6 +49,22 @@ sdc, constrained and exceptions. ``scripts/check_floorplan.py`` passes all
 eight checks, with 17 ``clk`` chains of 580 or 581 flops and one ``hclk``
 chain of 93.
 
+The processing-hold and inverse-broadcast paths carry no exception. Their
+slack on the same database, from ``scripts/report_hold_paths.tcl`` (ideal
+clocks, parasitics estimated from placement, one corner a session), is
+listed below.
+
+.. table:: Hold and broadcast paths after placement
+
+   ======================  ===========  ==========  ===========  ==========
+   Group                   Setup slow   Hold slow   Setup fast   Hold fast
+   ======================  ===========  ==========  ===========  ==========
+   Hold to clock gates     4.787 ns     0.582 ns    6.855 ns     0.210 ns
+   Hold to SRAM enables    4.701 ns     1.563 ns    6.801 ns     0.626 ns
+   Hold to registers       2.798 ns     0.842 ns    6.005 ns     0.316 ns
+   Inverse broadcast       6.468 ns     0.503 ns    7.586 ns     0.180 ns
+   ======================  ===========  ==========  ===========  ==========
+
 The picture (02_place.png) shows the history banks along the south edge, the
 background and power map in the north corners and the keep-out left of the
 centre. The logic gathers in the middle band and leaves the west side between
