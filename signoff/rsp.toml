@@ -110,3 +110,11 @@ input_ns  = [0.0, 3.4]
 output_ns = [0.0, 3.4]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
+reason = "only word transfers are served, and burst, protection and lock attributes do not change the response"
