@@ -17,4 +17,5 @@ area. A dash marks a figure that the stage does not give.
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
    01   Sizing, LANES 2 to 8         synthesis    \-       \-       \-       \-        \-     745,279
    02   First placement, LANES 2     placement    0.000    0.000    \-       \-        \-     993,672
+   03   First route and sign-off     GDS          -0.256   -1.772   -0.110   0         0      1,221,284
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========

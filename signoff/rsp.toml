@@ -118,3 +118,57 @@ load_ff   = 20
 what   = "unread_input"
 names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
 reason = "only word transfers are served, and burst, protection and lock attributes do not change the response"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "a transfer is NONSEQ or SEQ exactly when htrans[1] is set, and both are served alike"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable field in bits 31 and 30"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bist_start"]
+to     = ["bist_start_sync_stage.stage1"]
+reason = "bist_start is an asynchronous pin, taken through rsp_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["bus_bridge.acknowledge_toggle", "bus_bridge.request_toggle", "regs.irq_level"]
+reason = "bridge request and acknowledge toggles and the interrupt level, each through rsp_sync in the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["core_reset_sync.stage1", "core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the core reset asserts asynchronously and is released through rsp_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["bus_bridge.fabric_ready_reset_stage.stage1", "bus_bridge.fabric_ready_reset_stage.sync_out"]
+modes  = ["func"]
+reason = "hresetn clears the core-side ready flag of the bridge, whose release is synchronized into clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_reset_sync.stage2"]
+modes  = ["func"]
+reason = "the synchronized core reset clears the fabric-side ready flag of the bridge, whose release is synchronized into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ahb_slave.bus_addr", "ahb_slave.bus_write", "bus_bridge.reg_wdata"]
+reason = "address, direction and write data are held from the request toggle until its acknowledge, and the core takes them only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["bus_bridge.bus_rdata", "bus_bridge.error_hold"]
+reason = "read data and the error flag are held by the core until the fabric has taken the synchronized acknowledge toggle"
