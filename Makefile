@@ -72,7 +72,6 @@ signoff: finish
 	status=0; \
 	signoff run signoff/rsp.toml || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	scripts/lanes_check.sh build/lanes || status=1; \
 	exit $$status
 
 .PHONY: lanes

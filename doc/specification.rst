@@ -476,8 +476,12 @@ The wrapper ports are ``clk``, ``reset_n``, ``men``, ``wen``, ``ren``,
 ``bist_expect``, ``bist_clear`` and ``bist_fail``. The wrapper ties ``A_DLY``
 to 1, clocks ``A_BIST_CLK`` from ``clk`` and ignores BIST addresses at or
 above its depth. ``bist_pattern`` is one bit copied to every data bit, and
-``bist_check`` compares the data of the previous BIST read with the expected
-pattern into a sticky ``bist_fail``.
+``bist_check`` marks the data of the previous BIST read for comparison with
+the expected pattern. The collar registers that data and the expected bit at
+the ``bist_check`` edge, through a clock gate of its own, and sets the sticky
+``bist_fail`` one edge later. The read data is never compared straight at the
+pins, because the clock-to-``A_DOUT`` time leaves no room for a compare tree
+(below).
 
 The macros forbid any access in the cycle before and the cycle after
 ``A_BIST_EN`` changes. Functional ``men`` must be low in those cycles at all

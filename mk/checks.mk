@@ -13,7 +13,7 @@ CHECK_SPEF = $(wildcard $(RESULTS)/6_final.spef)
 
 .PHONY: checks check-scan check-xstate check-power-ratio check-hold-paths check-hotspot
 
-checks: check-scan check-xstate check-power-ratio check-hold-paths check-hotspot
+checks: check-scan check-xstate check-power-ratio check-hold-paths check-hotspot check-floorplan
 
 # ============================================================================
 # Scan and reset

@@ -699,6 +699,7 @@ module rsp #(
     rsp_sram_512x64 history0 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .men          (history_men[0]),
         .wen          (history_wen[0]),
         .ren          (history_ren[0]),
@@ -721,6 +722,7 @@ module rsp #(
     rsp_sram_512x64 history1 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .men          (history_men[1]),
         .wen          (history_wen[1]),
         .ren          (history_ren[1]),
@@ -743,6 +745,7 @@ module rsp #(
     rsp_sram_512x64 history2 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .men          (history_men[2]),
         .wen          (history_wen[2]),
         .ren          (history_ren[2]),
@@ -765,6 +768,7 @@ module rsp #(
     rsp_sram_512x64 history3 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .men          (history_men[3]),
         .wen          (history_wen[3]),
         .ren          (history_ren[3]),
@@ -787,6 +791,7 @@ module rsp #(
     rsp_sram_512x64 history4 (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .men          (history_men[4]),
         .wen          (history_wen[4]),
         .ren          (history_ren[4]),
@@ -809,6 +814,7 @@ module rsp #(
     rsp_sram_64x64 workspace (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .men          (workspace_men),
         .wen          (workspace_wen),
         .ren          (workspace_ren),
@@ -831,6 +837,7 @@ module rsp #(
     rsp_sram_256x48 background (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .men          (background_men),
         .wen          (background_wen),
         .ren          (background_ren),
@@ -853,6 +860,7 @@ module rsp #(
     rsp_sram_512x64 power_map (
         .clk          (clk),
         .reset_n      (reset_n),
+        .scan_en      (scan_en),
         .men          (power_map_men),
         .wen          (power_map_wen),
         .ren          (power_map_ren),

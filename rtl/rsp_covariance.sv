@@ -207,8 +207,8 @@ module rsp_covariance (
             logic reading;
             logic band_clk;
             logic motion_clk;
-            logic [63:0] band   [6];
-            logic [63:0] motion [8];
+            logic [63:0]      band   [6];
+            logic [7:0][63:0] motion;
 
             assign write_here = xv_write && xv_set == 1'(s) && xv_pair == 1'(p);
             assign reading    = read_set == 1'(s);
@@ -394,7 +394,7 @@ module rsp_covariance (
 
     // Output chain, value 0 ends at the head
     logic        output_clk;
-    logic [17:0] output_chain [16];
+    logic [15:0][17:0] output_chain;
     logic [17:0] shifted;
 
     rsp_clock_gate output_gate (

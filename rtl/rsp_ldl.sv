@@ -379,7 +379,7 @@ module rsp_ldl (
     // Input capture
     // ------------------------------------------------------------------------
 
-    logic [17:0] a_reg [16];
+    logic [15:0][17:0] a_reg;
     logic [5:0]  exponent_reg;
     logic [3:0]  cell_reg;
     logic [4:0]  range_reg;
@@ -714,7 +714,7 @@ module rsp_ldl (
 
     logic signed [21:0] operand_a;
     logic signed [17:0] operand_b;
-    logic        [41:0] partial_sum;
+    logic        [39:0] partial_sum;
     logic        [41:0] partial_carry;
     logic signed [41:0] accumulator;
 
@@ -816,7 +816,7 @@ module rsp_ldl (
         stage1_writeback  <= step.writeback;
         stage1_target     <= step.target;
 
-        partial_sum       <= tree_h[83:42];
+        partial_sum       <= tree_h[81:42];
         partial_carry     <= tree_h[41:0];
         stage2_keep       <= stage1_accumulate[1];
         stage2_writeback  <= stage1_writeback;
@@ -830,7 +830,9 @@ module rsp_ldl (
     logic        accumulate_clk;
     logic [83:0] accumulate_tree;
 
-    assign accumulate_tree = compress(stage2_keep ? accumulator : 42'd0, partial_sum, partial_carry);
+    // The Booth offsets hold the top two sum bits of the tree at one for every operand, so they are
+    // not registered. Synthesis removes such flops anyway and the register comparison then loses them.
+    assign accumulate_tree = compress(stage2_keep ? accumulator : 42'd0, {2'b11, partial_sum}, partial_carry);
 
     rsp_clock_gate accumulate_gate (
         .clk         (clk),

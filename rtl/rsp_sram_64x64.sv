@@ -5,6 +5,7 @@
 module rsp_sram_64x64 (
     input  logic              clk,
     input  logic              reset_n,
+    input  logic              scan_en,
 
     // Functional port
     input  logic              men,
@@ -28,13 +29,13 @@ module rsp_sram_64x64 (
     output logic              bist_fail
 );
 
-    localparam int SLICES = 8;
-
     logic              in_range;
     logic              bist_access;
     logic              read_issued;
     logic              compare_pending;
-    logic [SLICES-1:0] slice_mismatch;
+    logic              capture_clk;
+    logic [63:0]       read_data;
+    logic              read_expect;
 
     // Address range of this macro
     assign in_range    = (bist_addr[8:6] == 3'd0);
@@ -61,15 +62,19 @@ module rsp_sram_64x64 (
         .A_BIST_BM   ({64{1'b1}})
     );
 
-    // Compare slices
-    // The read data is reduced in byte slices straight at the pins and the slices are OR-ed a
-    // cycle later, because the macro's clock-to-output leaves about 1 ns for any logic behind it.
-    always_ff @(posedge clk) begin
-        if (bist_check) begin
-            for (int s = 0; s < SLICES; s++) begin
-                slice_mismatch[s] <= |(dout[8*s +: 8] ^ {8{bist_expect}});
-            end
-        end
+    // Read capture
+    // A_DOUT is registered before the compare, because the macro's clock-to-output leaves
+    // too little of the period for the compare tree behind it.
+    rsp_clock_gate capture_gate (
+        .clk         (clk),
+        .enable      (bist_check & read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        read_data   <= dout;
+        read_expect <= bist_expect;
     end
 
     // Sticky result
@@ -83,7 +88,7 @@ module rsp_sram_64x64 (
             compare_pending <= bist_check & read_issued;
             if (bist_clear) begin
                 bist_fail <= 1'b0;
-            end else if (compare_pending & |slice_mismatch) begin
+            end else if (compare_pending & |(read_data ^ {64{read_expect}})) begin
                 bist_fail <= 1'b1;
             end
         end
