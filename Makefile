@@ -67,9 +67,11 @@ include mk/checks.mk
 
 .PHONY: signoff
 
-# The own checks run even when sign-off fails, so that every miss of the run is known
+# The IR feed points follow the routed straps, so they are written again before the run. The own
+# checks run even when sign-off fails, so that every miss of the run is known.
 signoff: finish
 	status=0; \
+	$(PYTHON) scripts/power_sources.py $(BUILD)/results/6_final.def || status=1; \
 	signoff run signoff/rsp.toml || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

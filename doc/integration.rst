@@ -71,6 +71,35 @@ Standard-cell power with processing held and ingest running is at most 15% of
 the power under full load (8% planned). Measured figures will be in the run
 records.
 
+4.1 TopMetal2 Grid
+------------------
+
+The block's TopMetal1 straps run north to south over the full height of the
+die and are 2.2 um wide. Their centres lie every 75.6 um from 28.96 um (VSS)
+and from 66.76 um (VDD), measured from the west edge. The chip's TopMetal2
+grid is expected to cross them east to west with the stripes given below,
+whose offsets are those of the stripe centres from the south edge.
+
+======  ==========  =================  ==========  ==========
+Net     Direction   First centre (um)  Pitch (um)  Width (um)
+======  ==========  =================  ==========  ==========
+VDD     east-west   18.9               75.6        2.2
+VSS     east-west   56.7               75.6        2.2
+======  ==========  =================  ==========  ==========
+
+The VDD and VSS stripes are interleaved at half the pitch, and the first VDD
+stripe lies a quarter pitch above the south edge to keep every stripe clear
+of the block's edge. Pitch and width are those of the reference TopMetal2
+grid of the SG13G2 platform in OpenROAD-flow-scripts. The chip must place the
+block at this phase of its grid and put a TopVia2 array at every crossing of
+a stripe with a strap of the same net.
+
+The static drop of section 4 is checked for this grid. Each rail is fed
+at the centres of its crossings as ideal sources, so the drop in the
+TopMetal2 grid and in the TopVia2 arrays is not included and must be covered
+by the chip's own budget. A grid at another pitch or phase moves the feed
+points, and the drop must then be checked again.
+
 5 Clocks and Resets
 ===================
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # rsp.toml : Sign-off configuration of the rsp block
 # ============================================================================
-include = "signoff/rsp.limits.toml"
+include = ["signoff/rsp.limits.toml", "signoff/rsp.sources.toml"]
 design  = "design.json"
 patience = 4
 
