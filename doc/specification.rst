@@ -617,8 +617,11 @@ Each clock domain has its own reset, and either can be asserted alone.
 ``rst_n`` asserts asynchronously over the whole ``clk`` domain and is released
 through ``rsp_reset_sync`` (two flops, bypassed by ``test_mode``).
 ``hresetn`` is asserted asynchronously and released synchronously to ``hclk``
-by the fabric, and the ``hclk`` domain uses it directly. What each reset does
-is given below.
+by the fabric, and the ``hclk`` domain uses it directly. The core leaves
+reset at the second ``clk`` edge after ``rst_n`` rises, and the background
+clear starts at the next edge. With ``CTRL.ENABLE`` set during the clear,
+``cir_ready`` rises at the 84th ``clk`` edge after ``rst_n`` rises, the first
+edge after the rise counting as 1. What each reset does is given below.
 
 ===========  ================================================================
 Reset        Effect

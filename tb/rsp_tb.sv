@@ -20,6 +20,7 @@ module rsp_tb;
     localparam int      MAX_DETECTIONS   = 8192;
     localparam int      MAX_SETUP        = 256;
     localparam int      RESULT_SLOTS     = 16384;
+    localparam int      READY_EDGES      = 84;
 
     realtime     clock_period_ns = 8.5106;
 
@@ -1335,6 +1336,41 @@ module rsp_tb;
         if (det_valid !== 1'b0) fail("det_valid after both resets");
     endtask
 
+    // rst_n rises at a falling clk edge to avoid a race with the first rising edge, which counts as 1.
+    // CTRL.ENABLE is written during the background clear, because it must not be what holds cir_ready low.
+    task automatic check_release_latency();
+        int edges;
+        int enabled;
+
+        rst_n = 1'b0;
+        core_reset_state();
+        #(CORE_RESET_MIN);
+        @(negedge clk);
+        rst_n   = 1'b1;
+        edges   = 0;
+        enabled = -1;
+        fork
+            begin
+                do begin
+                    @(posedge clk);
+                    edges++;
+                    @(negedge clk);
+                end while (cir_ready !== 1'b1 && edges < 4 * READY_EDGES);
+            end
+            begin
+                wait_core_ready();
+                reg_write(REG_CTRL, 32'h1);
+                enabled = edges;
+            end
+        join
+
+        if (enabled < 0 || enabled >= READY_EDGES - 4) begin
+            fail($sformatf("CTRL.ENABLE written at clk edge %0d, too late to time the reset release", enabled));
+        end else if (edges != READY_EDGES) begin
+            fail($sformatf("cir_ready rose at clk edge %0d after rst_n, expected %0d", edges, READY_EDGES));
+        end
+    endtask
+
     task automatic run_resets();
         int       steps;
         longint   start;
@@ -1419,6 +1455,9 @@ module rsp_tb;
         reg_expect(REG_FRAME_COUNT, 32'd2);
         reg_expect(REG_FRAME_ERROR, 32'd0);
         reg_expect(REG_STATUS, 32'h800, 32'h0000_1FFF);
+
+        // Core reset release to cir_ready
+        check_release_latency();
 
         // Both resets together at their minimum length from a random start
         for (int round = 0; round < 4; round++) begin

@@ -32,6 +32,17 @@ module rsp_tb_macro_monitor
     always @(posedge clock) begin
         if (monitors_armed && macro >= 0 && bist_enable === 1'b0 && memory_enable === 1'b1) begin
             note_access($realtime, macro, write_enable === 1'b1, read_enable === 1'b1);
+
+            // A write with A_REN high is the kit's write-through, which puts the written word on
+            // A_DOUT. The design relies on a write leaving A_DOUT with the last read word.
+            if (write_enable === 1'b1 && read_enable !== 1'b0) begin
+                macro_rule_errors++;
+                if (macro_rule_errors <= 5) begin
+                    $display("BENCH FAIL macro %0d: A_REN %b during a write at address %0d at %0t",
+                             macro, read_enable, address, $realtime);
+                end
+            end
+
             if (macro == 7 && write_enable === 1'b1) begin
                 note_map_write($realtime, int'(address));
             end
