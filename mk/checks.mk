@@ -34,14 +34,15 @@ check-xstate:
 # Power
 # ============================================================================
 
+# The requirement is on the final netlist, so a run without one fails here
 check-power-ratio:
-	$(PYTHON) scripts/power_ratio.py --work $(CHECKS)/power \
-	    $(if $(wildcard $(RESULTS)/6_final.v),--netlist $(RESULTS)/6_final.v --spef $(CHECK_SPEF),--netlist $(RESULTS)/1_2_yosys.v)
+	$(PYTHON) scripts/power_ratio.py --work $(CHECKS)/power --threads 4 \
+	    --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef
 
 check-hotspot:
 	mkdir -p $(CHECKS)
-	RSP_DB=$(CHECK_DB) RSP_OUT=$(CHECKS)/hotspot RSP_SPEF=$(CHECK_SPEF) \
-	    $(if $(wildcard $(CHECKS)/power/workload.saif),RSP_SAIF=$(CHECKS)/power/workload.saif RSP_SAIF_SCOPE=TOP/rsp_tb/dut) \
+	RSP_DB=$(CHECK_DB) RSP_OUT=$(CHECKS)/hotspot RSP_SPEF=$(CHECK_SPEF) RSP_MACRO_LIBS=$(BUILD_PATH)/macro_libs \
+	    $(if $(wildcard $(CHECKS)/power/workload_activity.tcl),RSP_ACTIVITY=$(CHECKS)/power/workload_activity.tcl) \
 	    openroad -exit -no_init -threads 4 scripts/instance_power.tcl > $(CHECKS)/hotspot.log 2>&1 \
 	    || { tail -5 $(CHECKS)/hotspot.log; echo "FAIL hotspot: openroad stopped"; exit 1; }
 	$(PYTHON) scripts/check_hotspot.py --power $(CHECKS)/hotspot/instance_power.rpt \

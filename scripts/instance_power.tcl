@@ -2,7 +2,7 @@
 # instance_power.tcl : Per-instance power and placement of a database
 # ============================================================================
 
-# RSP_DB, RSP_OUT (folder); optional RSP_SPEF, RSP_SAIF with RSP_SAIF_SCOPE
+# RSP_DB, RSP_OUT (folder); optional RSP_SPEF, RSP_ACTIVITY
 set root [file dirname [file dirname [file normalize [info script]]]]
 set kit  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out  $::env(RSP_OUT)
@@ -40,9 +40,10 @@ if {[info exists ::env(RSP_SPEF)] && $::env(RSP_SPEF) ne ""} {
     set parasitics "placement estimate"
 }
 
-if {[info exists ::env(RSP_SAIF)] && $::env(RSP_SAIF) ne ""} {
-    read_saif -scope $::env(RSP_SAIF_SCOPE) $::env(RSP_SAIF)
-    set activity "SAIF $::env(RSP_SAIF)"
+if {[info exists ::env(RSP_ACTIVITY)] && $::env(RSP_ACTIVITY) ne ""} {
+    # The workload activity as set_power_activity lines, since read_saif rejects the hierarchical names
+    source $::env(RSP_ACTIVITY)
+    set activity "workload $::env(RSP_ACTIVITY)"
 } else {
     # Without a workload dump every input toggles at 10% of the clock, which only ranks the regions
     set_power_activity -input -activity 0.1
