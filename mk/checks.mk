@@ -39,10 +39,12 @@ check-power-ratio:
 	$(PYTHON) scripts/power_ratio.py --work $(CHECKS)/power --threads 4 \
 	    --netlist $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef
 
+# The hot spot is judged under load, with the workload activity that the power ratio run writes
+# even when the ratio fails. That run comes first in the checks target.
 check-hotspot:
 	mkdir -p $(CHECKS)
 	RSP_DB=$(CHECK_DB) RSP_OUT=$(CHECKS)/hotspot RSP_SPEF=$(CHECK_SPEF) RSP_MACRO_LIBS=$(BUILD_PATH)/macro_libs \
-	    $(if $(wildcard $(CHECKS)/power/workload_activity.tcl),RSP_ACTIVITY=$(CHECKS)/power/workload_activity.tcl) \
+	    RSP_ACTIVITY=$(CHECKS)/power/workload_activity.tcl \
 	    openroad -exit -no_init -threads 4 scripts/instance_power.tcl > $(CHECKS)/hotspot.log 2>&1 \
 	    || { tail -5 $(CHECKS)/hotspot.log; echo "FAIL hotspot: openroad stopped"; exit 1; }
 	$(PYTHON) scripts/check_hotspot.py --power $(CHECKS)/hotspot/instance_power.rpt \
