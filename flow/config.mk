@@ -61,8 +61,9 @@ export SYNTH_MEMORY_MAX_BITS   = 8192
 # Floorplan
 # ============================================================================
 
-# Die width and height in um, empty until RTL freeze, when the measured outline is typed in here
-export RSP_DIE_AREA         =
+# Die width and height in um, fixed at RTL freeze from the scan-replaced netlist (1,029,500 um2 of
+# standard cells) at 54% and 1.4:1. Left empty, the outline is computed again from the netlist.
+export RSP_DIE_AREA         = 2349.60 1678.32
 export RSP_UTILIZATION      = 54
 export RSP_ASPECT           = 1.4
 export RSP_CORE_INSET       = 15
@@ -100,15 +101,23 @@ export RSP_SCAN_LENGTH        = 640
 # Clock tree
 # ============================================================================
 
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(RSP_FLOW)/cts_repair.tcl
-export SETUP_SLACK_MARGIN     = 0.05
-export HOLD_SLACK_MARGIN      = 0.05
+# The tree is built of buf_8 without latency balancing: buf_16 and the 163 delay buffers that
+# balanced the gated subtrees against the ungated flops cost 5.4 mW that toggles even with
+# processing held. Gated flops then clock about 0.6 ns after ungated ones, and the SRAMs early.
+export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+                                   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                                   -root_buf sg13g2_buf_8 -no_insertion_delay
+export SKIP_CTS_REPAIR_TIMING    = 1
+export POST_CTS_TCL              = $(RSP_FLOW)/cts_repair.tcl
+export SETUP_SLACK_MARGIN        = 0.05
+export HOLD_SLACK_MARGIN         = 0.10
+export RSP_SRAM_HOLD_UNCERTAINTY = 0.20
 
 # ============================================================================
 # Routing and finishing
 # ============================================================================
 
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_GLOBAL_ROUTE_TCL = $(RSP_FLOW)/grt_repair.tcl
+export RSP_CAP_MARGIN        = 50
+export RSP_SLEW_MARGIN       = 40
+export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2

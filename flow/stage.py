@@ -30,7 +30,7 @@ STAGES = [
     ("place", ["do-place"],
      ["scan_stitch.tcl", "place_repair.tcl", "place_report.tcl"], "Placement"),
     ("cts", ["do-cts"], ["cts_repair.tcl"], "Clock tree"),
-    ("route", ["do-route"], [], "Routing and finishing"),
+    ("route", ["do-route"], ["grt_repair.tcl"], "Routing and finishing"),
     ("finish", ["do-finish", "do-gds"], [], "Routing and finishing"),
 ]
 
