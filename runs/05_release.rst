@@ -86,4 +86,33 @@ detection queue run 0.87 ns ahead of the port registers' mean. Run 06 keeps
 the buf_8 tree and puts the balancing back.
 
 The power ratio on this netlist was 19.8% (workload 24.2 mW, idle 4.8 mW,
-typical corner, 99.6% of pins annotated), against 33.2% on run 03.
+typical corner, 99.6% of pins annotated), against 33.2% on run 03. Sign-off's
+own power figure for the workload is 18.4 mW, with static drop of 0.04% (VDD)
+and 0.14% (VSS). DRC ran the main decks and all six extra decks on the GDS in
+6,488 s and found no marker. Density was not checked.
+
+The run's verdict was FAIL for a further reason: the pending list of that
+revision still held the rows of run 03, and every check whose row no longer
+matched anything (rtl, drc, parasitics, electrical, the hold and slew rows)
+failed with "remove the row". The record check had no runs/signoff.csv yet.
+The pending list now holds exactly the misses above, and a rerun of slack and
+clocks on the same layout gave OPEN for both. runs/signoff.csv was written
+from this layout by ``signoff run --record`` over the checks that give the
+main figures.
+
+The own checks ran on the final netlist and database of this run. Every
+check but the power ratio passed.
+
+.. table:: Own checks on run 05
+
+   ============================  ==========================================================
+   Check                         Result
+   ============================  ==========================================================
+   Scan shift at 20 MHz          18 chains, 10,409 flops, longest 607, pattern intact
+   X check after reset           no unknown control output (synthesized netlist only)
+   Hold-tree paths, slow / fast  setup 2.754 / 5.993 ns, hold 0.367 / 0.110 ns (registers)
+   Inverse broadcast             setup 6.863 / 7.689 ns, hold 0.341 / 0.109 ns
+   Hot spot, workload activity   hottest window (940, 857) um, next to the keep-out
+   Floorplan targets             8 of 8 pass, utilization 54.00%
+   Power ratio                   19.8%, fails the 15% limit
+   ============================  ==========================================================

@@ -19,8 +19,7 @@ area. A dash marks a figure that the stage does not give.
    02   First placement, LANES 2     placement    0.000    0.000    \-       \-        \-     993,672
    03   First route and sign-off     GDS          -0.256   -1.772   -0.110   0         0      1,221,284
    04   Repair trials on run 03      route        \-       \-       -0.025   0         \-     \-
-   05   make signoff, clean clone    GDS          -0.407   -7.087   0.038    0         0 (a)  1,224,033
+   05   make signoff, clean clone    GDS          -0.407   -7.087   0.038    0         0      1,224,033
    06   Balanced buf_8 tree          GDS          -0.431   -8.994   0.026    0         \-     1,227,244
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
-(a) Main decks and four of the six extra decks; see runs/05_release.rst.
