@@ -100,8 +100,9 @@ clocks on the same layout gave OPEN for both. runs/signoff.csv was written
 from this layout by ``signoff run --record`` over the checks that give the
 main figures.
 
-The own checks ran on the final netlist and database of this run. Every
-check but the power ratio passed.
+The own checks ran on the final netlist and database of this run, as the
+last step of ``make signoff``, which took 10,693 s in all. Every check but
+the power ratio passed.
 
 .. table:: Own checks on run 05
 
