@@ -33,17 +33,25 @@ module rsp_lane #(
 
     // Off-diagonal K_v[n] for n = 4 .. 15 (e10.r .. e32.i), diagonal terms are 2^14.
     // Every magnitude is 30274, 12540 or 23170, so each vector sums its terms into
-    // three groups and multiplies each group sum by shifts and adds.
-    localparam int COEFFICIENT [8][12] = '{
-        '{-30274, -12540,  23170,  23170, -30274, -12540, -12540, -30274,  23170,  23170, -30274, -12540},
-        '{-12540, -30274, -23170,  23170, -12540, -30274,  30274,  12540, -23170,  23170, -12540, -30274},
-        '{ 12540, -30274, -23170, -23170,  12540, -30274, -30274,  12540, -23170, -23170,  12540, -30274},
-        '{ 30274, -12540,  23170, -23170,  30274, -12540,  12540, -30274,  23170, -23170,  30274, -12540},
-        '{ 30274,  12540,  23170,  23170,  30274,  12540,  12540,  30274,  23170,  23170,  30274,  12540},
-        '{ 12540,  30274, -23170,  23170,  12540,  30274, -30274, -12540, -23170,  23170,  12540,  30274},
-        '{-12540,  30274, -23170, -23170, -12540,  30274,  30274, -12540, -23170, -23170, -12540,  30274},
-        '{-30274,  12540,  23170, -23170, -30274,  12540, -12540,  30274,  23170, -23170, -30274,  12540}
+    // three groups and multiplies each group sum by shifts and adds. The table is one packed
+    // vector of 32-bit fields, vector 0 first, because Icarus does not accept an unpacked array
+    // parameter. coefficient() reads it like the int array [8][12], 0 outside the 12 terms.
+    localparam bit [8*12*32-1:0] COEFFICIENT = {
+        -32'sd30274, -32'sd12540,  32'sd23170,  32'sd23170, -32'sd30274, -32'sd12540, -32'sd12540, -32'sd30274,  32'sd23170,  32'sd23170, -32'sd30274, -32'sd12540,
+        -32'sd12540, -32'sd30274, -32'sd23170,  32'sd23170, -32'sd12540, -32'sd30274,  32'sd30274,  32'sd12540, -32'sd23170,  32'sd23170, -32'sd12540, -32'sd30274,
+         32'sd12540, -32'sd30274, -32'sd23170, -32'sd23170,  32'sd12540, -32'sd30274, -32'sd30274,  32'sd12540, -32'sd23170, -32'sd23170,  32'sd12540, -32'sd30274,
+         32'sd30274, -32'sd12540,  32'sd23170, -32'sd23170,  32'sd30274, -32'sd12540,  32'sd12540, -32'sd30274,  32'sd23170, -32'sd23170,  32'sd30274, -32'sd12540,
+         32'sd30274,  32'sd12540,  32'sd23170,  32'sd23170,  32'sd30274,  32'sd12540,  32'sd12540,  32'sd30274,  32'sd23170,  32'sd23170,  32'sd30274,  32'sd12540,
+         32'sd12540,  32'sd30274, -32'sd23170,  32'sd23170,  32'sd12540,  32'sd30274, -32'sd30274, -32'sd12540, -32'sd23170,  32'sd23170,  32'sd12540,  32'sd30274,
+        -32'sd12540,  32'sd30274, -32'sd23170, -32'sd23170, -32'sd12540,  32'sd30274,  32'sd30274, -32'sd12540, -32'sd23170, -32'sd23170, -32'sd12540,  32'sd30274,
+        -32'sd30274,  32'sd12540,  32'sd23170, -32'sd23170, -32'sd30274,  32'sd12540, -32'sd12540,  32'sd30274,  32'sd23170, -32'sd23170, -32'sd30274,  32'sd12540
     };
+
+    function automatic int coefficient(input logic [2:0] vector, input logic [3:0] n);
+        int entry;
+        entry       = 12 * int'(vector) + int'(n);
+        coefficient = (n < 4'd12) ? $signed(COEFFICIENT[32 * (8 * 12 - 1 - entry) +: 32]) : 0;
+    endfunction
 
     localparam logic [2:0] FIRST_VECTOR = 3'(LANE_INDEX);
     localparam logic [3:0] VECTOR_STEP  = 4'(LANES);
@@ -135,7 +143,7 @@ module rsp_lane #(
         logic [3:0] base;
         logic       large_real;
         base       = pair_base(position);
-        large_real = (COEFFICIENT[vector][base - 4'd4] == 30274) | (COEFFICIENT[vector][base - 4'd4] == -30274);
+        large_real = (coefficient(vector, base - 4'd4) == 30274) | (coefficient(vector, base - 4'd4) == -30274);
         case (which)
             2'd0    : group_index = large_real ? base : base + 4'd1;
             2'd1    : group_index = large_real ? base + 4'd1 : base;
@@ -214,7 +222,7 @@ module rsp_lane #(
         endcase
     end
 
-    assign coefficient_negative = COEFFICIENT[form_vector][term_index - 4'd4] < 0;
+    assign coefficient_negative = coefficient(form_vector, term_index - 4'd4) < 0;
 
     always_comb begin
         if (term == TERM_DIAGONAL) begin

@@ -2,13 +2,69 @@
 # ============================================================================
 # xcheck.sh : Four-state reset check of the control outputs
 # ============================================================================
+#
+# xcheck.sh [--runs rtl,netlist] [--rtl FILE]... [--work WORK] [NETLIST [WORK]]
+#
+# Runs xcheck_tb on the RTL (rtl/*.sv, or the --rtl files) and on the synthesized netlist NETLIST (default
+# build/rsp/results/1_2_yosys.v), both with the kit's cell and SRAM models. Every selected run must compile,
+# finish and pass; a run that cannot is a FAIL, never a skip. --runs picks the runs (default both), WORK
+# takes the logs (default a new folder in /tmp).
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-netlist=${1:-$root/build/rsp/results/1_2_yosys.v}
-work=${2:-$(mktemp -d /tmp/xcheck.XXXXXX)}
+
+runs=rtl,netlist
+rtl_files=()
+positional=()
+work_option=
+while [ $# -gt 0 ]; do
+    case $1 in
+        --runs)
+            runs=${2:-}
+            shift 2 || { echo "FAIL xcheck: --runs needs a value"; exit 1; }
+            ;;
+        --work)
+            [ -n "${2:-}" ] || { echo "FAIL xcheck: --work needs a folder"; exit 1; }
+            work_option=$2
+            shift 2
+            ;;
+        --rtl)
+            [ -n "${2:-}" ] || { echo "FAIL xcheck: --rtl needs a file"; exit 1; }
+            rtl_files+=("$2")
+            shift 2
+            ;;
+        -*)
+            echo "FAIL xcheck: unknown option $1"
+            exit 1
+            ;;
+        *)
+            positional+=("$1")
+            shift
+            ;;
+    esac
+done
+netlist=${positional[0]:-$root/build/rsp/results/1_2_yosys.v}
+work=${work_option:-${positional[1]:-$(mktemp -d /tmp/xcheck.XXXXXX)}}
 mkdir -p "$work"
+if [ ${#rtl_files[@]} -eq 0 ]; then
+    rtl_files=("$root"/rtl/*.sv)
+fi
+
+selected=()
+for name in ${runs//,/ }; do
+    case $name in
+        rtl | netlist) selected+=("$name") ;;
+        *)
+            echo "FAIL xcheck: unknown run $name (rtl or netlist)"
+            exit 1
+            ;;
+    esac
+done
+if [ ${#selected[@]} -eq 0 ]; then
+    echo "FAIL xcheck: no run selected"
+    exit 1
+fi
 
 cell_folder=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 stdcells=("$cell_folder/sg13g2_stdcell.v" "$cell_folder/sg13g2_udp.v")
@@ -39,10 +95,18 @@ filter_sorry() {
         "$1" || true
 }
 
-# One run: compile, simulate, judge
+# One run: compile, simulate, judge. Every way out other than the PASS line is a FAIL.
 run() {
     local name=$1
     shift
+    local started=$SECONDS
+    local file
+    for file in "$@"; do
+        if [ ! -f "$file" ]; then
+            echo "FAIL xcheck $name: $file not found"
+            return 1
+        fi
+    done
     local width
     width=$(grep -ohE 'output +(logic +)?\[([0-9]+|SCAN_CHAINS-1):0\] +scan_out' "$@" | head -1)
     if [[ $width =~ \[([0-9]+):0\] ]]; then
@@ -56,9 +120,9 @@ run() {
     fi
     if ! iverilog -g2012 -gspecify -DFUNCTIONAL -DSCAN_WIDTH=$width -o "$work/$name.vvp" -s xcheck_tb "$root/scripts/xcheck_tb.sv" "$@" \
             "${stdcells[@]}" "${srams[@]}" > "$work/$name.compile.log" 2>&1; then
-        echo "NOTE xcheck $name: Icarus cannot compile it:"
+        echo "FAIL xcheck $name: Icarus cannot compile it, see $work/$name.compile.log:"
         filter_sorry "$work/$name.compile.log" | head -5 | sed 's/^/    /'
-        return 2
+        return 1
     fi
     if ! timeout 1800 vvp -n "$work/$name.vvp" ${XCHECK_PLANT_FAULT:++plant_fault} > "$work/$name.log" 2>&1; then
         echo "FAIL xcheck $name: simulation stopped, see $work/$name.log"
@@ -81,7 +145,7 @@ run() {
         echo "FAIL xcheck $name: $unknown of $samples samples with an unknown control output"
         return 1
     fi
-    echo "PASS xcheck $name: $samples samples, no unknown control output after reset"
+    echo "PASS xcheck $name: $samples samples, no unknown control output after reset ($((SECONDS - started)) s)"
     return 0
 }
 
@@ -89,29 +153,22 @@ run() {
 # RTL and synthesized netlist
 # ============================================================================
 
-ran=0
-failed=0
+failed=()
+for name in "${selected[@]}"; do
+    case $name in
+        rtl)
+            echo "xcheck rtl: ${#rtl_files[@]} file(s), ${rtl_files[0]#$root/} to ${rtl_files[-1]#$root/}, with the kit's cell and SRAM models"
+            run rtl "${rtl_files[@]}" || failed+=(rtl)
+            ;;
+        netlist)
+            echo "xcheck netlist: $netlist with the kit's cell and SRAM models"
+            run netlist "$netlist" || failed+=(netlist)
+            ;;
+    esac
+done
 
-run rtl "$root"/rtl/*.sv
-status=$?
-[ $status -ne 2 ] && ran=$((ran + 1))
-[ $status -eq 1 ] && failed=1
-
-if [ -f "$netlist" ]; then
-    run netlist "$netlist"
-    status=$?
-    [ $status -ne 2 ] && ran=$((ran + 1))
-    [ $status -ne 0 ] && failed=1
-else
-    echo "NOTE xcheck netlist: $netlist not found"
-fi
-
-if [ $ran -eq 0 ]; then
-    echo "FAIL xcheck: neither the RTL nor a netlist could be simulated"
+if [ ${#failed[@]} -ne 0 ]; then
+    echo "FAIL xcheck: ${failed[*]} failed (${#failed[@]} of ${#selected[@]} runs)"
     exit 1
 fi
-if [ $failed -ne 0 ]; then
-    echo "FAIL xcheck: unknown control output after reset, or a run that could not complete"
-    exit 1
-fi
-echo "PASS xcheck: no control output unknown after reset ($ran of 2 runs)"
+echo "PASS xcheck: no control output unknown after reset in ${selected[*]} (${#selected[@]} of ${#selected[@]} runs)"
