@@ -28,7 +28,7 @@ check-scan:
 	fi
 
 check-xstate:
-	scripts/xcheck.sh $(RESULTS)/1_2_yosys.v $(CHECKS)/xstate
+	scripts/xcheck.sh --runs rtl,netlist $(RESULTS)/1_2_yosys.v $(CHECKS)/xstate
 
 # ============================================================================
 # Power
@@ -63,3 +63,29 @@ check-hold-paths:
 	    grep -E '^(PASS|FAIL|matched|corner|Error)' $(CHECKS)/hold_paths_$$corner.log; \
 	    [ $$status -eq 0 ] || { echo "FAIL hold paths: $$corner"; exit 1; }; \
 	done
+
+# ============================================================================
+# Exit report
+# ============================================================================
+
+.PHONY: exit-report
+
+# Reads only what the power-ratio and hold-path checks left, so it runs after them. Outputs older
+# than the final database are refused as left over from an earlier run.
+exit-report:
+	$(PYTHON) scripts/exit_report.py --checks $(CHECKS) --after $(RESULTS)/6_final.odb
+
+# ============================================================================
+# Integration picture and tables
+# ============================================================================
+
+.PHONY: picture pin-table
+
+PYTHON_EXE ?= python3
+
+# The picture needs a Python with the klayout module
+picture:
+	$(PYTHON_EXE) scripts/macro_picture.py $(RESULTS)/6_final.def --out runs/05_macros.png
+
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(RESULTS)/6_final.def --update doc/integration.rst
