@@ -1,5 +1,5 @@
 .. ============================================================================
-.. integration.rst : Bittern-RSP notes for chip integration
+.. integration.rst : Bittern-RSP datasheet for chip integration
 .. ============================================================================
 
 =======================
@@ -9,133 +9,381 @@ Bittern-RSP Integration
 1 Block
 =======
 
-Bittern-RSP is a flat hard macro in IHP SG13G2 with two asynchronous clocks,
-``clk`` at 117.5 MHz and ``hclk`` at 48 MHz, and eight SRAMs inside. The
-planned die is about 2,280 x 1,630 um. The outline is fixed at RTL freeze from
-the measured netlist, and the figures in these notes are plans until the run
-records give the measured ones. Ports, registers and stream formats are given
-in Bittern-RSP Interface, and the design in Bittern-RSP Specification.
+Bittern-RSP (top module ``rsp``) is a flat hard macro in IHP SG13G2 with two
+asynchronous clocks, ``clk`` at 117.5 MHz and ``hclk`` at 48 MHz, and eight
+single-port SRAMs inside. Ports, registers and stream formats are given in
+Bittern-RSP Interface, and the design in Bittern-RSP Specification.
 
-2 Deliverables
+The measured figures in this datasheet come from run 05, the
+``make signoff`` run from a clean checkout at RTL freeze. The block is not
+yet signed off (section 11), and the release run will refresh these figures.
+
+2 Outline and Pins
+==================
+
+2.1 Outline
+-----------
+
+The outline is a rectangle of 2,349.60 x 1,678.32 um (3.943 mm2), fixed at
+RTL freeze. It follows from 54% utilization of the core less the keep-out,
+an aspect ratio of 1.4:1 and a core inset of 15 um. The origin is the
+south-west corner, and the positions below are measured from it.
+
+The picture below shows the routed block of run 05 with its macros, the
+edge of each macro that carries its signal pins, the keep-out and the four
+port rows.
+
+.. figure:: ../runs/05_macros.png
+   :width: 600
+   :alt: rsp outline with eight named SRAMs, their pin edges, the PVT keep-out and the port rows
+
+   Run 05: SRAM pin edges in orange, signal ports as ticks with their count
+   per edge. Drawn by scripts/macro_picture.py from the routed DEF.
+
+2.2 Pins
+--------
+
+Signal pins lie on the die edge. North and south pins are on Metal2 and
+their position is x, and west and east pins are on Metal3 and their
+position is y. Bus bits run in ascending order at the pitch given, except
+that ``scan_in`` and ``scan_out`` alternate, so each has twice the pitch.
+The table below is generated from the routed DEF of run 05 by
+``python3 scripts/pin_table.py DEF --update doc/integration.rst``.
+
+.. begin generated pins
+
+====================  ===  =====  ======  ===========  ==========  ============  ==========
+Port                  Dir  Edge   Layer   Size (um)    Bit 0 (um)  Top bit (um)  Pitch (um)
+====================  ===  =====  ======  ===========  ==========  ============  ==========
+``ahb_hsel``          in   north  Metal2  0.30 x 1.00  842.88
+``ahb_haddr[12:0]``   in   north  Metal2  0.30 x 1.00  847.68      905.28        4.80
+``ahb_htrans[1:0]``   in   north  Metal2  0.30 x 1.00  910.08      914.88        4.80
+``ahb_hwrite``        in   north  Metal2  0.30 x 1.00  919.68
+``ahb_hsize[2:0]``    in   north  Metal2  0.30 x 1.00  924.48      934.08        4.80
+``ahb_hburst[2:0]``   in   north  Metal2  0.30 x 1.00  938.88      948.48        4.80
+``ahb_hprot[3:0]``    in   north  Metal2  0.30 x 1.00  953.28      967.68        4.80
+``ahb_hmastlock``     in   north  Metal2  0.30 x 1.00  972.48
+``ahb_hready``        in   north  Metal2  0.30 x 1.00  977.28
+``ahb_hwdata[31:0]``  in   north  Metal2  0.30 x 1.00  982.08      1,130.88      4.80
+``hclk``              in   north  Metal2  0.30 x 1.00  1,135.68
+``hresetn``           in   north  Metal2  0.30 x 1.00  1,140.48
+``clk``               in   north  Metal2  0.30 x 1.00  1,145.28
+``rst_n``             in   north  Metal2  0.30 x 1.00  1,150.08
+``ahb_hrdata[31:0]``  out  north  Metal2  0.30 x 1.00  1,154.88    1,303.68      4.80
+``ahb_hreadyout``     out  north  Metal2  0.30 x 1.00  1,308.48
+``ahb_hresp``         out  north  Metal2  0.30 x 1.00  1,313.28
+``irq``               out  north  Metal2  0.30 x 1.00  1,318.08
+``cir_valid``         in   west   Metal3  1.00 x 0.30  1,052.94
+``cir_ready``         out  west   Metal3  1.00 x 0.30  1,057.14
+``cir_ant[1:0]``      in   west   Metal3  1.00 x 0.30  1,061.34    1,065.54      4.20
+``cir_bin[4:0]``      in   west   Metal3  1.00 x 0.30  1,069.74    1,086.54      4.20
+``cir_data[31:0]``    in   west   Metal3  1.00 x 0.30  1,090.74    1,220.94      4.20
+``det_valid``         out  east   Metal3  1.00 x 0.30  1,031.94
+``det_ready``         in   east   Metal3  1.00 x 0.30  1,036.14
+``det_data[31:0]``    out  east   Metal3  1.00 x 0.30  1,040.34    1,170.54      4.20
+``scan_en``           in   south  Metal2  0.30 x 1.00  1,061.76
+``test_mode``         in   south  Metal2  0.30 x 1.00  1,066.56
+``scan_in[17:0]``     in   south  Metal2  0.30 x 1.00  1,071.36    1,234.56      9.60
+``scan_out[17:0]``    out  south  Metal2  0.30 x 1.00  1,076.16    1,239.36      9.60
+``bist_start``        in   south  Metal2  0.30 x 1.00  1,244.16
+``bist_done``         out  south  Metal2  0.30 x 1.00  1,248.96
+``bist_fail[7:0]``    out  south  Metal2  0.30 x 1.00  1,253.76    1,287.36      4.80
+====================  ===  =====  ======  ===========  ==========  ============  ==========
+
+.. end generated pins
+
+Signals are routed on Metal2 to Metal5. TopMetal1 carries the block's
+supply, and TopMetal2 over the whole block belongs to the chip.
+
+3 Keep-Out and Hot Spot
+=======================
+
+A keep-out of 150 x 150 um from (865, 932) to (1015, 1082) um, centred
+40% from the west edge and 60% up, is reserved for the chip's PVT monitor.
+It contains no block cells and no block wiring on Metal1 to Metal5. Four of
+the block's TopMetal1 straps cross it at x = 898.36 (VDD), 936.16 (VSS),
+973.96 (VDD) and 1011.76 um (VSS). The chip places the monitor in the
+keep-out and routes to it on TopMetal2.
+
+The monitor must sense the hot spot of the block. Under the testbench's
+workload activity at the typical corner, the power of run 05 was summed in
+150 um windows on a grid of which the keep-out is one window. The figures are
+given below.
+
+=====================================  ==================================
+Figure                                 Run 05
+=====================================  ==================================
+hottest window, centre                 (940, 857) um
+hottest window, power density          42.7 mW/mm2
+mean over occupied windows             6.8 mW/mm2
+position against the keep-out          adjacent on the south, 150 um
+                                       centre to centre
+=====================================  ==================================
+
+This is a map of instance power, not a thermal simulation.
+
+4 Supplies
+==========
+
+4.1 TopMetal1 Straps
+--------------------
+
+The block's VDD and VSS pins are its TopMetal1 straps, which run north to
+south over the full height of the die. The table below is generated from the
+routed DEF of run 05 by the same command as the pin table. Positions are
+those of the strap centres from the west edge.
+
+.. begin generated straps
+
+===  =========  ======  =================  ==========  ==========
+Net  Layer      Straps  First centre (um)  Pitch (um)  Width (um)
+===  =========  ======  =================  ==========  ==========
+VDD  TopMetal1  30      66.76              75.60       2.20
+VSS  TopMetal1  31      28.96              75.60       2.20
+===  =========  ======  =================  ==========  ==========
+
+.. end generated straps
+
+4.2 TopMetal2 Grid and IR Drop
+------------------------------
+
+The chip must run a TopMetal2 grid across the block east to west, with the
+stripes given below, and put a TopVia2 array at each crossing of a stripe
+with a strap of the same net. Positions are those of the stripe centres from
+the south edge.
+
+======  ==========  ==========  ==========  =======
+Net     First (um)  Pitch (um)  Width (um)  Stripes
+======  ==========  ==========  ==========  =======
+VDD     18.9        75.6        2.2         22
+VSS     56.7        75.6        2.2         22
+======  ==========  ==========  ==========  =======
+
+The VDD and VSS stripes are interleaved at half the pitch. The crossings of
+this grid with the straps, 660 on VDD and 682 on VSS, are the feed points of
+the block's static IR analysis, and scripts/power_sources.py writes them
+from the routed straps. A grid at another pitch or phase moves the feed
+points, and the drop must then be checked again.
+
+The block's share of the chip's drop budget is 2.5% of the supply on each
+rail. The measured static drop of run 05 at 1.20 V, with sign-off's workload
+power of 18.4 mW, is given below.
+
+======  =================  ===========  ======
+Rail    Worst drop (mV)    Share (%)    Limit
+======  =================  ===========  ======
+VDD     0.46               0.04         2.5%
+VSS     1.67               0.14         2.5%
+======  =================  ===========  ======
+
+Each crossing is an ideal source in this analysis, so the drop in the
+TopMetal2 grid and in the TopVia2 arrays is not included and must be covered
+by the chip's own budget.
+
+4.3 Power
+---------
+
+The power at the typical corner (1.20 V, 25 C) of run 05's final netlist and
+parasitics, with the testbench's workload and idle activity, is given below.
+
+===============  ====================  ===========
+Activity         Standard cells (mW)   SRAMs (mW)
+===============  ====================  ===========
+workload         24.17                 3.85
+idle             4.78                  0.34
+===============  ====================  ===========
+
+The idle figure is 19.8% of the workload figure for the standard cells,
+against a limit of 15% (section 11).
+
+5 Clocks
+========
+
+``clk`` and ``hclk`` are asynchronous to each other and enter on the north
+edge. The paths between them pass the bus bridge and are bounded to one
+``clk`` period (8.5106 ns), and the chip needs no phase relation between
+them.
+
+The insertion delay of run 05 in the ``func`` mode, as the clock arrival at
+the flops read from the clock sinks of the sign-off timing reports, is given
+below. Skew is the spread from the earliest to the latest flop. ``clk``
+drives 10,316 flops and ``hclk`` 93. The SRAM clock pins are driven about
+0.5 ns ahead of their capture flops (Bittern-RSP Specification, section 8)
+and are not among them.
+
+=======  ===============  ================  =================  ===============  ========
+Clock    Corner           Earliest (ns)     Mean (ns)          Latest (ns)      Skew (ns)
+=======  ===============  ================  =================  ===============  ========
+clk      slow_1p08V_125C  1.805             2.822              3.260            1.455
+clk      typ_1p20V_25C    1.122             1.753              2.020            0.899
+clk      fast_1p32V_m40C  0.752             1.168              1.342            0.590
+hclk     slow_1p08V_125C  0.439             0.599              0.930            0.492
+hclk     typ_1p20V_25C    0.273             0.374              0.584            0.311
+hclk     fast_1p32V_m40C  0.181             0.249              0.389            0.208
+=======  ===============  ================  =================  ===============  ========
+
+The tree of run 05 is built without latency balancing, so gated flops clock
+about 0.6 ns after ungated ones. The port registers of ``clk`` spread by
+0.866 ns at the slow corner, against 0.5 ns. The Liberty views of the release
+will carry the final insertion delays.
+
+6 Port Budgets
 ==============
 
-Chip integration receives the views listed below, all built by the
-repository's Makefile from the signed-off database.
+A budget is the external delay at the port, counted from the mean clock
+arrival at that interface's port registers, with a minimum of 0 ns. The
+inputs are driven by ``sg13g2_buf_4`` and the outputs see 20 fF. The budgets
+of the ``func`` mode are given below.
+
+================================  ==========  =====  ==============================
+Ports                             Clock       Edge   Budget
+================================  ==========  =====  ==============================
+``cir_valid``, ``cir_data``,      ``clk``     west   3.4 ns in
+``cir_ant``, ``cir_bin``
+``cir_ready``                     ``clk``     west   3.4 ns out
+``det_ready``                     ``clk``     east   4.3 ns in
+``det_valid``, ``det_data``       ``clk``     east   4.3 ns out
+AHB-Lite inputs, ``hresetn``      ``hclk``    north  9.4 ns in
+AHB-Lite outputs, ``irq``         ``hclk``    north  9.4 ns out
+``bist_done``, ``bist_fail``      ``clk``     south  4.3 ns out
+``scan_in``, ``scan_out``         its chain   south  4.3 ns in and out
+``rst_n``                         async       north  8.5106 ns to the first flop
+``bist_start``                    async       south  8.5106 ns to the first flop
+================================  ==========  =====  ==============================
+
+``hresetn`` also clears a ready flag in the ``clk`` domain, and that path is
+bounded to 17.9106 ns from the port. In the ``shift`` mode both clocks run at
+20 MHz and the scan ports have 10 ns in and out. ``scan_in[17]`` and
+``scan_out[17]`` belong to the ``hclk`` chain and the others to ``clk``.
+
+The chip cannot refer to the block's port registers, so the hand-off SDC of
+section 10 gives each budget as a delay from the clock port, with the
+insertion delay of its corner added.
+
+7 Resets
+========
+
+``rst_n`` resets the core and can be asserted and released at any time,
+because the block synchronizes its release. ``hresetn`` is used directly by
+the ``hclk`` domain and must be asserted asynchronously and released
+synchronously to ``hclk``, as AHB-Lite requires. Either reset can be asserted
+alone and in either order. The minimum lengths are given below.
+
+===========  ====================================  ==========
+Reset        Low for at least                      Time
+===========  ====================================  ==========
+``rst_n``    4 ``hclk`` periods                    83.4 ns
+``hresetn``  4 ``clk`` and 4 ``hclk`` periods      83.4 ns
+===========  ====================================  ==========
+
+Both clocks must run while a reset is asserted, because these lengths count
+their edges. The first AHB transfer after ``hresetn`` completes normally.
+After ``rst_n`` every AHB transfer gets ERROR until the bridge sees the core
+ready, at most 7 ``hclk`` periods after the release.
+
+8 Test
+======
+
+8.1 Scan
+--------
+
+The netlist of run 05 has 18 chains, 17 in ``clk`` of at most 607 flops
+and one in ``hclk`` of 93, with 10,409 flops on the chains. Both clocks shift at 20 MHz,
+so the longest chain loads in 30.4 us. ``test_mode`` is held at 1 throughout
+scan, which bypasses the reset synchronizers so that ``rst_n`` acts
+directly. ``scan_en`` is 1 during shift, which also opens every clock gate,
+and 0 during capture. Both are 0 in normal operation.
+
+8.2 SRAM BIST
+-------------
+
+A rising edge of ``bist_start``, synchronized inside, starts the BIST. The
+core stops taking CIR samples, ends a running update with an aborted closing
+record and waits until the detection stream has drained, so the DMA must
+keep taking words. March C- then runs on all eight SRAMs at ``clk`` speed for
+about 5,120 cycles (43.6 us). ``bist_done`` rises at the end and
+``bist_fail`` holds one result bit per macro, as given below.
+
+===  ==============  ===============================
+Bit  Instance        Macro
+===  ==============  ===============================
+0    ``history0``    RM_IHPSG13_1P_512x64_c2_bm_bist
+1    ``history1``    RM_IHPSG13_1P_512x64_c2_bm_bist
+2    ``history2``    RM_IHPSG13_1P_512x64_c2_bm_bist
+3    ``history3``    RM_IHPSG13_1P_512x64_c2_bm_bist
+4    ``history4``    RM_IHPSG13_1P_512x64_c2_bm_bist
+5    ``workspace``   RM_IHPSG13_1P_64x64_c2_bm_bist
+6    ``background``  RM_IHPSG13_1P_256x48_c2_bm_bist
+7    ``power_map``   RM_IHPSG13_1P_512x64_c2_bm_bist
+===  ==============  ===============================
+
+After BIST the core clears its background and realigns its framing, and the
+next update follows 64 new frames.
+
+9 SRAM Views
+============
+
+The figures that involve the SRAMs rest on the kit's views of the three
+macros, as given below. No SRAM was characterized or measured by the
+project.
+
+================  ===============  ============================================
+View              Corner           Figures
+================  ===============  ============================================
+Liberty, slow     1.08 V, 125 C    setup, hold at the slow corner, SRAM read
+                                   margin
+Liberty, typical  1.20 V, 25 C     power, IR drop, hot spot, typical timing
+Liberty, fast     1.32 V, -55 C    hold at the fast corner, with the standard
+                                   cells at 1.32 V, -40 C
+LEF                                floorplan, routing, SRAM pin edges, picture
+GDS                                DRC and LVS of the merged layout
+================  ===============  ============================================
+
+The kit's SRAM Liberty states the ``A_DOUT`` max_capacitance as 6.4e-14 pF.
+The flow reads a copy with 64 fF, which is also what sign-off applied, so the
+load checks on the nets driven by ``A_DOUT`` use 64 fF.
+
+10 Deliverables
+===============
+
+The chip receives the views listed below. All are built by ``make views``
+from the routed database of the release run into build/rsp/views, and none
+is kept in the repository.
 
 ==========================  ============================================================
 View                        Content
 ==========================  ============================================================
-abstract LEF                outline, pins, obstructions of Metal1 to TopMetal1 outside
-                            the keep-out
+abstract LEF                outline, pins and obstructions, with the keep-out left open
+                            on Metal1 to Metal5
 Liberty, slow               timing model at 1.08 V, 125 C
 Liberty, fast               timing model at 1.32 V, -40 C
-netlist                     Verilog, scan-stitched, with the final ``SCAN_CHAINS``
+netlist                     Verilog with the final scan chains, once with supply
+                            connections and once without
 GDS                         full layout of the block, SRAMs included
-SPEF                        extracted parasitics at the slow and fast corners
-SDC                         one file per mode, ``func`` and ``shift``
+SPEF, slow                  parasitics at maximum RC
+SPEF, fast                  parasitics at minimum RC
+SDC                         stand-alone hand-off constraints of the ports and clocks
 ==========================  ============================================================
 
-3 Placement and Pins
-====================
+11 Runs Behind These Figures
+============================
 
-The pins lie on the edges given below. The block routes signals on Metal2 to
-Metal5 and its supply on TopMetal1. TopMetal2 over the block belongs to the
-chip.
+Run 05 ran synthesis, scan, floorplan, placement, clock tree, routing and
+GDS, then ``signoff run`` with all its checks and the project's checks. The
+hot spot, power and scan figures come from the project's checks, and the
+timing, clock arrival and IR figures from the sign-off reports of that run.
+The pin table, the strap table and the picture were generated afterwards
+from its routed DEF.
 
-======  =================================================================
-Edge    Ports
-======  =================================================================
-north   ``clk``, ``rst_n``, ``hclk``, ``hresetn``, AHB-Lite, ``irq``
-west    CIR stream from the baseband
-east    detection stream to the sensor DMA
-south   scan and SRAM BIST
-======  =================================================================
+Three figures of the run miss their limits, and the release run must clear
+them:
 
-A keep-out of 150 x 150 um, centred 40% from the west edge and 60% up, is
-reserved for the chip's PVT monitor, which must sense the hot spot of the
-block. It holds no block cells and no block wiring or power below TopMetal1.
-The chip places the monitor in it and routes to the monitor over the block on
-TopMetal2.
+* setup at the slow corner misses by 0.407 ns in the LDL's reciprocal path
+* the port registers of ``clk`` spread by 0.866 ns against 0.5 ns
+* idle standard-cell power is 19.8% of the workload power against 15%
 
-4 Power
-=======
-
-The block's VDD and VSS pins are its TopMetal1 straps. The chip must run a
-TopMetal2 grid of 75.6 um pitch across the block, with vias at the crossings,
-because these crossings are the supply points for which the block's grid is
-designed. The static drop inside the block, from those crossings to the
-cells, is at most 2.5% of the supply on each rail. Because the drops of the
-levels add, the chip's own budget must leave 2.5% per rail to the block.
-
-Standard-cell power with processing held and ingest running is at most 15% of
-the power under full load (8% planned). Measured figures will be in the run
-records.
-
-4.1 TopMetal2 Grid
-------------------
-
-The block's TopMetal1 straps run north to south over the full height of the
-die and are 2.2 um wide. Their centres lie every 75.6 um from 28.96 um (VSS)
-and from 66.76 um (VDD), measured from the west edge. The chip's TopMetal2
-grid is expected to cross them east to west with the stripes given below,
-whose offsets are those of the stripe centres from the south edge.
-
-======  ==========  =================  ==========  ==========
-Net     Direction   First centre (um)  Pitch (um)  Width (um)
-======  ==========  =================  ==========  ==========
-VDD     east-west   18.9               75.6        2.2
-VSS     east-west   56.7               75.6        2.2
-======  ==========  =================  ==========  ==========
-
-The VDD and VSS stripes are interleaved at half the pitch, and the first VDD
-stripe lies a quarter pitch above the south edge to keep every stripe clear
-of the block's edge. Pitch and width are those of the reference TopMetal2
-grid of the SG13G2 platform in OpenROAD-flow-scripts. The chip must place the
-block at this phase of its grid and put a TopVia2 array at every crossing of
-a stripe with a strap of the same net.
-
-The static drop of section 4 is checked for this grid. Each rail is fed
-at the centres of its crossings as ideal sources, so the drop in the
-TopMetal2 grid and in the TopVia2 arrays is not included and must be covered
-by the chip's own budget. A grid at another pitch or phase moves the feed
-points, and the drop must then be checked again.
-
-5 Clocks and Resets
-===================
-
-``clk`` and ``hclk`` are asynchronous to each other and enter on the north
-edge. The port budgets are those of Bittern-RSP Interface, section 1.
-
-``rst_n`` resets the core and may be asserted and released at any time,
-because the block synchronizes its release. ``hresetn`` is used directly by
-the ``hclk`` domain and must be asserted asynchronously and released
-synchronously to ``hclk``, as AHB-Lite requires. Either reset can be asserted
-alone, and in either order with the other. The minimum lengths are these:
-
-* ``rst_n`` low for at least 4 ``hclk`` periods (83.4 ns)
-* ``hresetn`` low for at least 4 ``hclk`` periods and at least 4 ``clk``
-  periods (83.4 ns)
-
-Both clocks must run while a reset is asserted. The first AHB transfer
-after ``hresetn`` completes normally. After ``rst_n`` every AHB transfer gets
-ERROR until the bridge sees the core ready, at most 7 ``hclk`` periods after
-the release.
-
-6 Test
-======
-
-Scan has ``SCAN_CHAINS`` chains of at most 640 flops each, every chain in one
-clock domain, and shifts at 20 MHz on both clocks. ``test_mode`` is held at 1
-throughout scan, which bypasses the reset synchronizers so that ``rst_n``
-acts directly. ``scan_en`` is 1 during shift, which also opens every clock
-gate, and 0 during capture, when the gates follow their functional enables.
-Both are 0 in normal operation.
-
-The SRAM BIST is started by a rising edge of ``bist_start``, which is
-synchronized inside. The core stops taking CIR samples, aborts a running
-update with a closing record and waits until the detection stream has
-drained, so the DMA must keep taking words. The March test then runs on all
-eight SRAMs at ``clk`` speed for about 5,120 cycles. ``bist_done`` rises at
-the end and ``bist_fail[7:0]`` holds one result bit per macro. After BIST the
-core clears its background and realigns its framing, and the next update
-follows 64 new frames.
+DRC with the kit's main and extra decks found no marker, and LVS passed.
+Density was not checked, and no ATPG was run, so scan fault coverage is not
+known. The deliverables of section 10 were not built from run 05, and the
+block's own Liberty views, which will carry its final timing, do not exist
+yet.

@@ -21,42 +21,54 @@ is a design target of its own.
 
 The block is a flat hard macro in IHP SG13G2, built with
 OpenROAD-flow-scripts. The top module and the sign-off level are both named
-``rsp``. It contains about 31,000 standard cells and eight single-port SRAMs.
+``rsp``. It contains 45,898 standard cells after synthesis and eight
+single-port SRAMs.
 Ports, registers and stream formats are given in Bittern-RSP Interface.
 
-The units and their planned sizes at four lanes are listed below. The sizes
-are estimates until the first synthesis.
+The units are listed below with their planned sizes at four lanes and the
+standard cells of the release netlist at two lanes (run 05, counted in run 07).
+Synthesis keeps a unit as its own module from 1,000 gate equivalents, so the
+smaller units are counted together in the top level, and the SRAM wrappers
+with their BIST compare form a row of their own.
 
-+----------------------+---------------------------------------------+--------------+------------+
-| Unit                 | Function                                    | SRAM         | Cells      |
-+======================+=============================================+==============+============+
-| ``rsp_ingest``       | port register, tags, background, residual,  | background   | 1,800      |
-|                      | framing, trigger, background clear          |              |            |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_history``      | five history banks, write and read ports    | history0..4  | 1,600      |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_fft``          | sequencer, 64-point FFT, bin selection      | workspace    | 3,800      |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_covariance``   | x-vector double buffer, covariance,         |              | 5,600      |
-|                      | loading, block normalization                |              |            |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_ldl``          | LDL^H inverse with ``rsp_reciprocal``       |              | 5,200      |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_lane`` x LANES | inverse copy, steering vectors, power code  |              | 2,050 each |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_map``,         | power map writes and AHB window, CFAR,      | power_map    | 2,000      |
-| ``rsp_cfar``,        | detection queue and output stage            |              |            |
-| ``rsp_det_queue``    |                                             |              |            |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_ahb_slave``,   | AHB-Lite slave, clock-crossing bridge,      |              | 1,800      |
-| ``rsp_bus_bridge``,  | register file                               |              |            |
-| ``rsp_regs``         |                                             |              |            |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_mbist``        | March C- controller for the eight SRAMs     |              | 600        |
-+----------------------+---------------------------------------------+--------------+------------+
-| ``rsp_hold``, clock  | hold replicas, clock gates, synchronizers   |              | 400        |
-| gates, synchronizers |                                             |              |            |
-+----------------------+---------------------------------------------+--------------+------------+
++----------------------+---------------------------------------------+--------------+------------+------------+
+| Unit                 | Function                                    | SRAM         | Planned    | Run 05     |
++======================+=============================================+==============+============+============+
+| ``rsp_ingest``       | port register, tags, background, residual,  | background   | 1,800      | 4,009      |
+|                      | framing, trigger, background clear          |              |            |            |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_history``      | five history banks, write and read ports    | history0..4  | 1,600      | top level  |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_fft``          | sequencer, 64-point FFT, bin selection      | workspace    | 3,800      | 7,581      |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_covariance``   | x-vector double buffer, covariance,         |              | 5,600      | 8,271      |
+|                      | loading, block normalization                |              |            |            |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_ldl``          | LDL^H inverse with ``rsp_reciprocal``       |              | 5,200      | 9,142      |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_lane`` x LANES | inverse copy, steering vectors, power code  |              | 2,050 each | 3,857 and  |
+|                      |                                             |              |            | 3,941      |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_map``,         | power map writes and AHB window, CFAR,      | power_map    | 2,000      | 3,455 and  |
+| ``rsp_cfar``,        | detection queue and output stage            |              |            | top level  |
+| ``rsp_det_queue``    |                                             |              |            |            |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_ahb_slave``,   | AHB-Lite slave, clock-crossing bridge,      |              | 1,800      | 1,476 and  |
+| ``rsp_bus_bridge``,  | register file                               |              |            | top level  |
+| ``rsp_regs``         |                                             |              |            |            |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_mbist``        | March C- controller for the eight SRAMs     |              | 600        | top level  |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| ``rsp_hold``, clock  | hold replicas, clock gates, synchronizers   |              | 400        | top level  |
+| gates, synchronizers |                                             |              |            |            |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| top level            | the units above marked top level            |              |            | 2,575      |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| SRAM wrappers        | port multiplexers and registered BIST       | all eight    |            | 1,591      |
+|                      | compare                                     |              |            |            |
++----------------------+---------------------------------------------+--------------+------------+------------+
+| total                |                                             |              | 31,000     | 45,898     |
++----------------------+---------------------------------------------+--------------+------------+------------+
 
 ``LANES`` is the sizing parameter of ``rsp``. Its default is 4 until the first
 synthesis, which sets it to the value from 2 to 8 whose cell count lies
