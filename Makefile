@@ -60,6 +60,7 @@ check-floorplan: place
 
 include mk/vectors.mk
 include mk/checks.mk
+include mk/views.mk
 
 # ============================================================================
 # Sign-off
@@ -68,12 +69,15 @@ include mk/checks.mk
 .PHONY: signoff
 
 # The IR feed points follow the routed straps, so they are written again before the run. The own
-# checks run even when sign-off fails, so that every miss of the run is known.
+# checks, the views with their model check and the exit report run even when sign-off fails, so
+# that every miss of the run is known.
 signoff: finish
 	status=0; \
 	$(PYTHON) scripts/power_sources.py $(BUILD)/results/6_final.def || status=1; \
 	signoff run signoff/rsp.toml || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory -j4 check-model || status=1; \
+	$(MAKE) --no-print-directory exit-report || status=1; \
 	exit $$status
 
 .PHONY: lanes
