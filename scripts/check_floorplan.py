@@ -8,7 +8,7 @@ import os
 import re
 import sys
 
-CHECKS = ["outline", "utilization", "keepout", "pins", "macros", "halos", "scan", "layers"]
+CHECKS = ["outline", "utilization", "keepout", "pins", "macros", "halos", "scan", "layers", "capture"]
 
 ASPECT = 1.4
 UTILIZATION = (53.0, 55.0)
@@ -20,6 +20,7 @@ CHANNEL_S = 90.0
 CHAIN_LIMIT = 640
 LOW_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 ROW = 3.78
+CAPTURE_REACH = 30.0
 
 MACROS = {
     "history0": "RM_IHPSG13_1P_512x64_c2_bm_bist",
@@ -74,6 +75,29 @@ def read_lef(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == macro:
                 macro = pin = None
     return sizes, directions
+
+
+def read_pin_centres(paths, prefix):
+    """Centres of the pins of each macro whose names start with the prefix."""
+    centres = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif words[0] == "PIN" and macro and words[1].startswith(prefix):
+                pin = words[1]
+            elif words[0] == "RECT" and macro and pin and pin not in centres.setdefault(macro, {}):
+                x1, y1, x2, y2 = (float(v) for v in words[1:5])
+                centres[macro][pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = pin = None
+    return centres
 
 
 def statements(text, section):
@@ -157,8 +181,9 @@ def read_def(path):
         if words[0] != "-":
             continue
         pins = []
-        for i, word in enumerate(words):
-            if word == "(" and i + 3 < len(words) and words[i + 3] == ")":
+        connections = words[:words.index("+")] if "+" in words else words
+        for i, word in enumerate(connections):
+            if word == "(" and i + 3 < len(connections) and connections[i + 3] == ")":
                 pins.append((words[i + 1], words[i + 2]))
         design["nets"][words[1]] = pins
     return design
@@ -450,6 +475,74 @@ def check_layers(config, design):
            f"{len(supply_pins)} supply pins on TopMetal1")
 
 
+def check_capture(placed_design, sizes, pin_centres):
+    """Every A_DOUT bit drives only flop D pins near its pin."""
+    components = placed_design["components"]
+    nets = placed_design["nets"]
+    if not components or not nets:
+        result("capture", False, f"{placed_design['path']}: no COMPONENTS or NETS")
+        return
+    net_of = {}
+    for net, pins in nets.items():
+        for comp, pin in pins:
+            net_of[(comp, pin)] = net
+    for owner, master in MACROS.items():
+        name = f"{owner}/macro"
+        if name not in components or components[name][1] is None:
+            result("capture", False, f"{owner}: macro not placed in {placed_design['path']}")
+            continue
+        found, (_, x, y, orient) = components[name]
+        width, height = sizes[found]
+        pins = pin_centres.get(found, {})
+        if not pins:
+            result("capture", False, f"{owner}: no A_DOUT pins in the LEF of {found}")
+            continue
+        flops, worst, wrong, far = 0, (0.0, ""), [], []
+        for pin, (px, py) in sorted(pins.items(), key=lambda item: int(re.search(r"\d+", item[0]).group())):
+            if orient in ("FN", "S"):
+                px = width - px
+            if orient in ("FS", "S"):
+                py = height - py
+            if orient not in ("N", "FN", "FS", "S"):
+                wrong.append(f"{pin} on a rotated macro ({orient})")
+                continue
+            px, py = x + px, y + py
+            net = net_of.get((name, pin))
+            if net is None:
+                wrong.append(f"{pin} has no net")
+                continue
+            loads = [(c, p) for c, p in nets[net] if (c, p) != (name, pin)]
+            if not loads:
+                wrong.append(f"{pin} drives nothing")
+            for comp, load_pin in loads:
+                load_master, placed = components.get(comp, (None, None))
+                if comp == "PIN" or not re.match(r"sg13g2_s?df", load_master or "") or load_pin != "D":
+                    wrong.append(f"{pin} drives {comp} {load_pin} ({load_master})")
+                    continue
+                if placed is None:
+                    wrong.append(f"{pin} drives {comp}, not placed")
+                    continue
+                # Pin centre to cell centre, which does not depend on the flop orientation
+                cell_width, cell_height = sizes[load_master]
+                distance = ((placed[1] + cell_width / 2 - px) ** 2 + (placed[2] + cell_height / 2 - py) ** 2) ** 0.5
+                flops += 1
+                worst = max(worst, (distance, f"{comp} from {pin}"))
+                if distance > CAPTURE_REACH:
+                    far.append((distance, f"{comp} {distance:.1f} um from {pin}"))
+        wrong += [text for _, text in sorted(far, reverse=True)]
+        result("capture", not wrong and flops > 0,
+               f"{owner} in {os.path.basename(placed_design['path'])}: {len(pins)} A_DOUT nets, {flops} flops,"
+               f" worst {worst[0]:.1f} um ({worst[1]}), {len(wrong)} faults" + ("; " + "; ".join(wrong[:4]) if wrong else ""))
+
+
+def run_capture(placed, routed, sizes, pin_centres):
+    if not placed and not routed:
+        result("capture", False, "no placed or routed DEF")
+    for layout in (placed, routed):
+        if layout:
+            check_capture(layout, sizes, pin_centres)
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -458,6 +551,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--placed", help="DEF after placement")
+    parser.add_argument("--routed", help="DEF after routing, for the capture check")
     parser.add_argument("--config", help="flow settings (config.mk)")
     parser.add_argument("--checks", default=",".join(CHECKS))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -472,9 +566,11 @@ def main():
            [os.path.join(args.platform, f"{m}.lef") for m in sorted(set(MACROS.values()))]
     try:
         sizes, directions = read_lef(lefs)
+        pin_centres = read_pin_centres(lefs[1:], "A_DOUT")
         design = read_def(args.floorplan)
         placed = read_def(args.placed) if args.placed else None
         config = read_config(args.config) if args.config else None
+        routed = read_def(args.routed) if args.routed and "capture" in checks else None
     except (OSError, ValueError) as error:
         print(f"FAIL input: {error}")
         sys.exit(1)
@@ -488,6 +584,7 @@ def main():
         "halos": lambda: check_halos(placed or design, placed, sizes),
         "scan": lambda: check_scan(placed, directions) if placed else result("scan", False, "no placed DEF"),
         "layers": lambda: check_layers(config, placed or design) if config else result("layers", False, "no config"),
+        "capture": lambda: run_capture(placed, routed, sizes, pin_centres),
     }
     for check in checks:
         try:
