@@ -600,13 +600,41 @@ pitch. This is the block's share of the chip's drop budget.
 8 Clocking
 ==========
 
-``clk`` has one tree from its north pin. The unit clock gates
-(``rsp_clock_gate`` around ``sg13g2_slgcp_1``) sit at the root of each unit's
-subtree, so that a gated unit stops its whole subtree. A separate early
-branch drives the SRAM clock pins about 0.5 ns ahead of their capture flops,
-which adds 0.5 ns to the 1.13 ns read margin of section 6 and eases the SRAM
-input hold. Fanout is at most 8 at every level. ``hclk`` has its own small
-tree in the north, next to the AHB slave.
+``clk`` has one tree from its north pin, built of ``sg13g2_buf_4`` by the
+tree builder without latency balancing. Every unit clock gate
+(``rsp_clock_gate`` around ``sg13g2_slgcp_1``) is a sink of the always-on
+part of the tree, and each gated subtree has its own insertion delay. With
+latency balancing the builder adds a second always-on tree for the ungated
+registers, which costs 2.2 mW with processing held, and ``sg13g2_buf_8``
+costs 1.2 mW more than ``sg13g2_buf_4`` (both at the tree stage, run 09).
+Fanout is at most 8 at every level. ``hclk`` has its own small tree in the
+north, next to the AHB slave.
+
+Three structures are added after the tree is built. The flow finds their
+pins by query, so they follow any change of the netlist.
+
+1. SRAM branch. ``A_CLK`` and ``A_BIST_CLK`` of every SRAM leave the tree
+   before it is built. A trunk of ``sg13g2_buf_8`` every 200 um runs south
+   from the ``clk`` pin down the logic column between the two SRAM stacks,
+   a branch leaves it for each SRAM pin face, and each SRAM has a leaf
+   buffer of its own. Delay cells ahead of the leaf place its clock pins
+   0.5 ns ahead of the earliest register that captures its ``A_DOUT``. The
+   lead adds 0.5 ns to the 1.13 ns read margin of section 6, and it widens
+   the hold margin at the SRAM inputs, whose hold times are 0.85 to 1.05 ns.
+   It costs the SRAM inputs 0.5 ns of setup, which the setup figures of
+   every corner include.
+2. Gate skew. A gate whose registers miss setup by capture, while the paths
+   they launch have slack, gets delay cells at its clock pin, which shifts
+   its whole subtree. The shift is the smallest of the missing slack plus
+   0.1 ns, half the difference between launch and capture slack, and
+   0.6 ns.
+3. Port deskew. The registers on port paths of ``clk`` must clock within
+   0.5 ns of their mean at every corner. The chain ends of scan lie deep in
+   gated subtrees and clock last. A late port register is moved one level
+   up its subtree where that net has fewer than 8 loads, and every port
+   register below a floor gets delay cells at its clock pin. The floor is
+   the lowest at which the mean of the raised arrivals lies within 0.4 ns
+   of both the floor and the latest register.
 
 The test enable (``SCE``) of every clock gate is driven by ``scan_en``. The
 gates are open during shift and follow their functional enables during

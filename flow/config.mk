@@ -101,12 +101,21 @@ export RSP_SCAN_LENGTH        = 640
 # Clock tree
 # ============================================================================
 
-# The tree is built of buf_8 without latency balancing: buf_16 and the 163 delay buffers that
-# balanced the gated subtrees against the ungated flops cost 5.4 mW that toggles even with
-# processing held. Gated flops then clock about 0.6 ns after ungated ones, and the SRAMs early.
+# The tree is built of buf_4 without latency balancing. Balancing puts the ungated registers
+# on a second always-on tree (2.2 mW more at idle), and buf_8 costs 1.2 mW more than buf_4 at
+# idle. The SRAM clock pins leave the tree before it is built and hang on an early branch of
+# buf_8 after, RSP_SRAM_LEAD ahead of their capture registers. Gates whose registers capture
+# late get delay cells at their clock pin, and port registers of clk are brought within
+# RSP_PORT_SKEW of their mean (clock_branches.tcl).
 export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
-                                   -distance_between_buffers 100 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+                                   -distance_between_buffers 100 -buf_list {sg13g2_buf_4} \
                                    -root_buf sg13g2_buf_8 -no_insertion_delay
+export PRE_CTS_TCL               = $(RSP_FLOW)/cts_prepare.tcl
+export RSP_SRAM_LEAD             = 0.5
+export RSP_BRANCH_BUFFER         = sg13g2_buf_8
+export RSP_BRANCH_STEP           = 200
+export RSP_PORT_SKEW             = 0.40
+export RSP_GATE_SKEW_MARGIN      = 0.10
 export SKIP_CTS_REPAIR_TIMING    = 1
 export POST_CTS_TCL              = $(RSP_FLOW)/cts_repair.tcl
 export SETUP_SLACK_MARGIN        = 0.05

@@ -75,6 +75,13 @@ foreach net [$block getNets] {
     puts "Clock net [$net getName]: [llength $loads] loads split over $groups buffers"
 }
 
+# Early SRAM branch and port register deskew
+# The port budgets count from the mean arrival of the port registers, so the SDC is read again.
+estimate_parasitics -placement
+source $::env(RSP_FLOW)/clock_branches.tcl
+source $::env(RSP_SDC)
+set_clock_uncertainty -hold $::env(RSP_SRAM_HOLD_UNCERTAINTY) $sram_clock_pins
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -29,7 +29,7 @@ STAGES = [
       "fastroute.tcl", "pdn.tcl", "floorplan_report.tcl"], "Floorplan"),
     ("place", ["do-place"],
      ["scan_stitch.tcl", "place_repair.tcl", "place_report.tcl"], "Placement"),
-    ("cts", ["do-cts"], ["cts_repair.tcl"], "Clock tree"),
+    ("cts", ["do-cts"], ["cts_prepare.tcl", "cts_repair.tcl", "clock_branches.tcl"], "Clock tree"),
     ("route", ["do-route"], ["grt_repair.tcl"], "Routing and finishing"),
     ("finish", ["do-finish", "do-gds"], [], "Routing and finishing"),
 ]
