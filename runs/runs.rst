@@ -21,5 +21,8 @@ area. A dash marks a figure that the stage does not give.
    04   Repair trials on run 03      route        \-       \-       -0.025   0         \-     \-
    05   make signoff, clean clone    GDS          -0.407   -7.087   0.038    0         0      1,224,033
    06   Balanced buf_8 tree          GDS          -0.431   -8.994   0.026    0         \-     1,227,244
+   07   Cell count of run 05         synthesis    \-       \-       \-       \-        \-     \-
+   08   Extraction check, run 05     route        \-       \-       \-       \-        \-     \-
+   09   Clock structure trials       clock tree   +0.055   0.000    0.100    \-        \-     \-
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
