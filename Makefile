@@ -30,11 +30,11 @@ STAGE = $(PYTHON) flow/stage.py --build $(BUILD_PATH) --rtl $(abspath $(RTL)) --
 # Flow
 # ============================================================================
 
-.PHONY: synth floorplan place cts route finish gds
+.PHONY: synth floorplan place cts route eco finish gds
 
 # The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in pF, which stops the repair of every net that
 # they drive. The flow reads copies with the evident 64 fF.
-synth floorplan place cts route finish:
+synth floorplan place cts route eco finish:
 	mkdir -p $(MACRO_LIBS)
 	for lib in $(KIT)/lib/RM_IHPSG13_1P_*.lib; do \
 	    sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $$lib > $(MACRO_LIBS)/$$(basename $$lib); \

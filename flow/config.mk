@@ -130,3 +130,17 @@ export POST_GLOBAL_ROUTE_TCL = $(RSP_FLOW)/grt_repair.tcl
 export RSP_CAP_MARGIN        = 50
 export RSP_SLEW_MARGIN       = 40
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
+
+# ============================================================================
+# ECO
+# ============================================================================
+
+# Setup and hold are repaired with the margins of the clock tree stage. Extracted wires
+# leave no estimate error to cover, so the margins on slew and load are narrow here.
+export RSP_ECO_SLEW_MARGIN = 10
+export RSP_ECO_CAP_MARGIN  = 10
+export RSP_ECO_MAX_FANOUT  = 8
+
+# Extraction scale at each corner, the max and min RC of sign-off
+export RSP_ECO_RC_SLOW     = 1.12
+export RSP_ECO_RC_FAST     = 0.88

@@ -31,6 +31,8 @@ STAGES = [
      ["scan_stitch.tcl", "place_repair.tcl", "place_report.tcl"], "Placement"),
     ("cts", ["do-cts"], ["cts_prepare.tcl", "cts_repair.tcl", "clock_branches.tcl"], "Clock tree"),
     ("route", ["do-route"], ["grt_repair.tcl"], "Routing and finishing"),
+    ("eco", ["run", f"RUN_SCRIPT={FLOW}/eco.tcl", "RUN_LOG_NAME_STEM=5_4_eco"],
+     ["eco.tcl", "eco_extract.tcl"], "ECO"),
     ("finish", ["do-finish", "do-gds"], [], "Routing and finishing"),
 ]
 
@@ -40,12 +42,13 @@ OUTPUTS = {
     "place": "3_place.odb",
     "cts": "4_cts.odb",
     "route": "5_route.odb",
+    "eco": "5_4_eco.odb",
     "finish": "6_final.gds",
 }
 
 
 def config_sections(path):
-    """Split config.mk at its ruled titles."""
+    """Split config.mk at its ruled titles, without the blank lines around each section."""
     sections = {"": []}
     title = ""
     lines = open(path).read().splitlines()
@@ -56,7 +59,7 @@ def config_sections(path):
             sections.setdefault(title, [])
             continue
         sections.setdefault(title, []).append(line)
-    return {name: "\n".join(body) for name, body in sections.items()}
+    return {name: "\n".join(body).strip() for name, body in sections.items()}
 
 
 def tool_versions():

@@ -1,0 +1,298 @@
+# ============================================================================
+# eco.tcl : Timing and electrical ECO on the routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set objects $::env(OBJECTS_DIR)
+set started [clock seconds]
+
+# The routed and filled database of the route stage is read, never 5_route.odb. This
+# stage writes its result over 5_route.odb for the finishing stage, and a rerun of the
+# stage alone would otherwise repair its own output.
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ============================================================================
+# Procedures
+# ============================================================================
+
+# Extraction drops the router's patches from the database in memory, so each
+# extraction runs in a session of its own on a written database.
+proc read_extraction {database stem} {
+    set ::env(RSP_ECO_DATABASE) $database
+    set ::env(RSP_ECO_SPEF)     $::env(OBJECTS_DIR)/$stem
+    exec {*}$::env(OPENROAD_CMD) -no_splash $::env(RSP_FLOW)/eco_extract.tcl >@ stdout 2>@ stderr
+
+    # Nets that the repair edits fall back to placement estimates
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/${stem}_$corner.spef
+    }
+}
+
+# The fanout check of this OpenSTA build crashes (signal 11) once clocks are
+# propagated, so fanout is counted on the database against the SDC's limit.
+proc timing_figures {} {
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        set scene [sta::find_scene $corner]
+        foreach {check side} {setup max hold min} {
+            dict set figures $corner $check wns [expr {min(0.0, [sta::worst_slack_scene $scene $side]) * 1e9}]
+            dict set figures $corner $check tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e9}]
+            dict set figures $corner $check worst [expr {[sta::worst_slack_scene $scene $side] * 1e9}]
+        }
+    }
+    dict set figures setup_endpoints [sta::endpoint_violation_count max]
+    dict set figures hold_endpoints  [sta::endpoint_violation_count min]
+    dict set figures slew            [sta::max_slew_violation_count]
+    dict set figures capacitance     [sta::max_capacitance_violation_count]
+
+    set over 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                incr loads
+            }
+        }
+        if {$loads > $::env(RSP_ECO_MAX_FANOUT)} {
+            incr over
+        }
+    }
+    dict set figures fanout $over
+    return $figures
+}
+
+# ============================================================================
+# Before
+# ============================================================================
+
+read_extraction $results/5_3_fillcell.odb 5_4_eco_before
+set before [timing_figures]
+report_checks -path_delay max -group_path_count 1 -format end
+
+remove_fillers
+
+set start_master   {}
+set start_location {}
+foreach inst [$block getInsts] {
+    dict set start_master   [$inst getName] [[$inst getMaster] getName]
+    dict set start_location [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set start_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set start_pins [$net getName] [net_pins $net]
+    }
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+repair_design -slew_margin $::env(RSP_ECO_SLEW_MARGIN) -cap_margin $::env(RSP_ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# ============================================================================
+# Legalisation
+# ============================================================================
+
+# Cells that kept their master are locked, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Changed cells and nets
+set added   0
+set resized 0
+set moved   0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_master $name]} {
+        incr added
+    } elseif {[dict get $start_master $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[dict get $start_location $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        incr moved
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+foreach name [dict keys $start_master] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net])} {
+        dict set touched $name $net
+    }
+}
+puts "eco: $added cells added, $resized resized, $moved moved, $removed removed, [dict size $touched] nets to route"
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set changed [expr {$added + $resized + $moved + $removed + [dict size $touched] > 0}]
+set drc_report     $reports/5_4_eco_drc.rpt
+set violations     0
+set antenna_rounds 0
+set antenna_nets   0
+set antenna_diodes 0
+
+if {$changed} {
+    # Global route
+    # The global router skips every net that has wires, so only the nets whose wires are
+    # destroyed here are routed again, and the rest keep their wires and guides. Its
+    # incremental mode stops the repair (GRT-0703 on swapped pins, GRT-0013 on merged
+    # nets), so it is not used.
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    source $::env(FASTROUTE_TCL)
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $reports/congestion_eco.rpt
+
+    file delete -force $drc_report
+    set route_args [list -output_drc $drc_report -verbose 1]
+    if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+        lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+    }
+    detailed_route {*}$route_args
+
+    # Antenna repair
+    # Rerouted long nets can break the antenna rule again, and each round costs the
+    # router's first passes once more.
+    set cell_count [llength [$block getInsts]]
+    while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        incr antenna_rounds
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    set antenna_nets   [check_antennas -report_file $reports/5_4_eco_antennas.log]
+    set antenna_diodes [expr {[llength [$block getInsts]] - $cell_count}]
+
+    if {[file exists $drc_report]} {
+        set handle     [open $drc_report]
+        set violations [llength [lsearch -all [split [read $handle] \n] "violation type:*"]]
+        close $handle
+    }
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    if {$violations > 0 || ![design_is_routed]} {
+        write_db $results/5_4_eco_failed.odb
+        error "eco: detailed routing left $violations violations or unrouted nets, see $drc_report"
+    }
+
+    write_db $results/5_4_eco.odb
+    read_extraction $results/5_4_eco.odb 5_4_eco_after
+} else {
+    file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
+}
+set after [timing_figures]
+report_checks -path_delay max -group_path_count 1 -format end
+
+# The finishing stage reads 5_route.odb
+file copy -force $results/5_4_eco.odb $results/5_route.odb
+
+# ============================================================================
+# Record
+# ============================================================================
+
+set record [open $reports/5_4_eco.rpt w]
+if {$changed} {
+    puts $record "ECO on 5_3_fillcell.odb, written as 5_4_eco.odb and 5_route.odb"
+} else {
+    puts $record "ECO on 5_3_fillcell.odb: nothing to repair, database passed through unchanged"
+}
+puts $record ""
+puts $record [format "%-28s %12s %12s" Figure Before After]
+foreach corner $::env(CORNERS) {
+    foreach check {setup hold} {
+        foreach figure {worst wns tns} {
+            puts $record [format "%-28s %12.3f %12.3f" "$check $figure $corner (ns)" \
+                [dict get $before $corner $check $figure] [dict get $after $corner $check $figure]]
+        }
+    }
+}
+foreach {figure label} {
+    setup_endpoints "setup endpoints failing"
+    hold_endpoints  "hold endpoints failing"
+    slew            "slew violations"
+    capacitance     "capacitance violations"
+    fanout          "fanout violations"
+} {
+    puts $record [format "%-28s %12d %12d" $label [dict get $before $figure] [dict get $after $figure]]
+}
+puts $record ""
+puts $record [format "%-28s %12d" "cells added" $added]
+puts $record [format "%-28s %12d" "cells resized" $resized]
+puts $record [format "%-28s %12d" "cells moved" $moved]
+puts $record [format "%-28s %12d" "cells removed" $removed]
+puts $record [format "%-28s %12d" "nets rerouted" [dict size $touched]]
+puts $record [format "%-28s %12d" "antenna repair rounds" $antenna_rounds]
+puts $record [format "%-28s %12d" "antenna diodes added" $antenna_diodes]
+puts $record [format "%-28s %12d" "antenna nets" $antenna_nets]
+puts $record [format "%-28s %12d" "route violations" $violations]
+puts $record [format "%-28s %12d" "runtime (s)" [expr {[clock seconds] - $started}]]
+close $record
+
+set handle [open $reports/5_4_eco.rpt]
+puts [read $handle]
+close $handle
