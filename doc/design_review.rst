@@ -146,3 +146,32 @@ event, settings, BIST and scan rules. They were fixed in turn.
 |       | enable.                                      |          |                                          | fault simulator, so fault coverage   |
 |       |                                              |          |                                          | is not measured.                     |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+3 Review of the Run 05 Records
+==============================
+
+The records of run 05 were compared with the sign-off figures and the
+layout, and the four faults below were found. Each is fixed, and the table
+names the run or check that shows it.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
++=======+==============================================+==========+==========================================+======================================+
+| 7     | The README gave 34,074 cells from the sizing | medium   | The flow's netlist is counted by kind    | Run 07, ``scripts/cell_count.py``,   |
+|       | synthesis, while sign-off counted 45,898 on  |          | and the difference explained (the flow's | which repeats the sizing synthesis   |
+|       | the flow's netlist.                          |          | ABC script and hierarchy). The           | exactly.                             |
+|       |                                              |          | specification gives the measured size.   |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 8     | The layout picture showed the SRAMs as       | low      | A picture names every macro, marks its   | ``make picture``                     |
+|       | unnamed black boxes.                         |          | pin edge, the keep-out and the port      | (``scripts/macro_picture.py``).      |
+|       |                                              |          | edges.                                   |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 9     | The X check ran on the netlist only, because | medium   | The coefficient table of ``rsp_lane`` is | ``make check-xstate`` on the RTL and |
+|       | Icarus rejects the unpacked array parameter  |          | one packed vector, so the four-state     | the netlist, and CI with a register  |
+|       | of ``rsp_lane``.                             |          | simulation runs on the RTL as well.      | that keeps X after reset.            |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 10    | The 0.2 ns SRAM hold uncertainty and the     | medium   | Both were checked on run 05's            | Run 08,                              |
+|       | fitted layer capacitances of the flow rested |          | extraction. They still hold, the hold    | ``scripts/extraction_check.py``.     |
+|       | on run 03's extraction.                      |          | uncertainty with no spare at the fast    |                                      |
+|       |                                              |          | corner.                                  |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

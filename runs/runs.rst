@@ -24,5 +24,6 @@ area. A dash marks a figure that the stage does not give.
    07   Cell count of run 05         synthesis    \-       \-       \-       \-        \-     \-
    08   Extraction check, run 05     route        \-       \-       \-       \-        \-     \-
    09   Clock structure trials       clock tree   +0.055   0.000    0.100    \-        \-     \-
+   10   ECO stage on run 05          GDS          -0.213   -2.203   0.083    \-        0      \-
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
