@@ -98,6 +98,22 @@ so the tree alone does not reach 15%, and the counters of the register file
 and the other ungated flops would need clock gates of their own, which is an
 RTL change.
 
+Capture flops at the SRAM pins
+------------------------------
+
+A placement hook that moves every register capturing an ``A_DOUT`` to its
+pin was tried on run 05's global placement, before the scan chains are
+stitched. It brought the worst capture flop from 315.7 um (through 373
+repeaters) to 30.1 um at the north-facing SRAMs, 32.4 um at the south-facing
+ones and 43.7 um at ``power_map``, which captures each bit in four
+registers and a NAND gate. At a 20 um halo, three rows of flops are needed
+for two flops per bit at the 11.24 um pin pitch, so 30 um is the row limit.
+Placed setup was +0.032 ns, but the legalized wirelength grew from
+2.734 to 3.406 million um. With trial V's clock structure, global routing
+ran 131 extra congestion iterations in 35 minutes without removing the
+overflow at the SRAM pin edges and was stopped. The hook is not in the
+flow, and the capture target of the floorplan check stays unmet.
+
 Not run
 -------
 
