@@ -130,16 +130,22 @@ export POST_GLOBAL_ROUTE_TCL = $(RSP_FLOW)/grt_repair.tcl
 export RSP_CAP_MARGIN        = 50
 export RSP_SLEW_MARGIN       = 40
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
-
 # ============================================================================
 # ECO
 # ============================================================================
+
+# The ruled title above follows the previous section without a blank line, because a blank
+# line would belong to that section and change the key of the routing stage.
 
 # Setup and hold are repaired with the margins of the clock tree stage. Extracted wires
 # leave no estimate error to cover, so the margins on slew and load are narrow here.
 export RSP_ECO_SLEW_MARGIN = 10
 export RSP_ECO_CAP_MARGIN  = 10
 export RSP_ECO_MAX_FANOUT  = 8
+
+# Clock pins over this slew at the slow corner get a buffer of their own. The typical-corner
+# limit of 150 ps reads about 1.3 times higher at slow.
+export RSP_ECO_CLOCK_SLEW  = 0.170
 
 # Extraction scale at each corner, the max and min RC of sign-off
 export RSP_ECO_RC_SLOW     = 1.12

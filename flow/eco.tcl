@@ -118,6 +118,48 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Clock pins with slow edges
+# The port deskew moves late registers up a level of their subtree, onto a net that also
+# feeds leaf buffers, and there a register's clock pin can see more than the 150 ps that
+# sign-off allows at typical (242 ps on the first release layout). repair_design leaves
+# clock nets alone, so each sink pin whose slow-corner slew passes RSP_ECO_CLOCK_SLEW gets
+# a buffer of its own beside it.
+set sharpened 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {[get_property $pin slew_max] <= $::env(RSP_ECO_CLOCK_SLEW)} {
+            continue
+        }
+        incr sharpened
+        set box    [$iterm getBBox]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkslew_$sharpened]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set local [odb::dbNet_create $block clknet_slew_$sharpened]
+        $local setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $local
+        $iterm connect $local
+        puts "eco: clock pin [get_full_name $pin] gets clkslew_$sharpened"
+    }
+}
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before_$corner.spef
+}
+
 repair_design -slew_margin $::env(RSP_ECO_SLEW_MARGIN) -cap_margin $::env(RSP_ECO_CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

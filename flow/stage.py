@@ -48,7 +48,7 @@ OUTPUTS = {
 
 
 def config_sections(path):
-    """Split config.mk at its ruled titles, without the blank lines around each section."""
+    """Split config.mk at its ruled titles."""
     sections = {"": []}
     title = ""
     lines = open(path).read().splitlines()
@@ -59,7 +59,7 @@ def config_sections(path):
             sections.setdefault(title, [])
             continue
         sections.setdefault(title, []).append(line)
-    return {name: "\n".join(body).strip() for name, body in sections.items()}
+    return {name: "\n".join(body) for name, body in sections.items()}
 
 
 def tool_versions():
