@@ -143,7 +143,7 @@ export RSP_ECO_SLEW_MARGIN = 10
 export RSP_ECO_CAP_MARGIN  = 10
 export RSP_ECO_MAX_FANOUT  = 8
 
-# Clock pins over this slew at the slow corner get a buffer of their own. The typical-corner
+# Register clock pins over this slew at the slow corner get a buffer of their own. The typical
 # limit of 150 ps reads about 1.3 times higher at slow.
 export RSP_ECO_CLOCK_SLEW  = 0.170
 

@@ -122,8 +122,9 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # The port deskew moves late registers up a level of their subtree, onto a net that also
 # feeds leaf buffers, and there a register's clock pin can see more than the 150 ps that
 # sign-off allows at typical (242 ps on the first release layout). repair_design leaves
-# clock nets alone, so each sink pin whose slow-corner slew passes RSP_ECO_CLOCK_SLEW gets
-# a buffer of its own beside it.
+# clock nets alone, so each register clock pin whose slow-corner slew passes
+# RSP_ECO_CLOCK_SLEW gets a buffer of its own beside it. Clock gates are left out, because a
+# buffer there delays a whole subtree (it broke setup into an LDL gate by 0.039 ns).
 set sharpened 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -134,7 +135,7 @@ foreach net [$block getNets] {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        if {[regexp {sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
             continue
         }
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
