@@ -11,9 +11,9 @@ RESULTS    := $(BUILD_PATH)/results
 CHECK_DB   = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb))
 CHECK_SPEF = $(wildcard $(RESULTS)/6_final.spef)
 
-.PHONY: checks check-scan check-xstate check-power-ratio check-hold-paths check-hotspot
+.PHONY: checks check-scan check-xstate check-power-ratio check-hold-paths check-hotspot check-sram-lead
 
-checks: check-scan check-xstate check-power-ratio check-hold-paths check-hotspot check-floorplan
+checks: check-scan check-xstate check-power-ratio check-hold-paths check-hotspot check-sram-lead check-floorplan
 
 # ============================================================================
 # Scan and reset
@@ -63,6 +63,22 @@ check-hold-paths:
 	    grep -E '^(PASS|FAIL|matched|corner|Error)' $(CHECKS)/hold_paths_$$corner.log; \
 	    [ $$status -eq 0 ] || { echo "FAIL hold paths: $$corner"; exit 1; }; \
 	done
+
+# ============================================================================
+# SRAM clock lead
+# ============================================================================
+
+# The SRAM clock pins must lead the first register that captures their A_DOUT, at the slow
+# corner on the final extraction
+SRAM_MIN_LEAD ?= 0.40
+
+check-sram-lead:
+	mkdir -p $(CHECKS)
+	RSP_DB=$(CHECK_DB) RSP_SPEF=$(CHECK_SPEF) RSP_CORNER=slow RSP_MIN_LEAD=$(SRAM_MIN_LEAD) \
+	    RSP_MACRO_LIBS=$(BUILD_PATH)/macro_libs \
+	    openroad -exit -no_init -threads 2 scripts/check_sram_lead.tcl > $(CHECKS)/sram_lead.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(CHECKS)/sram_lead.log; \
+	    [ $$status -eq 0 ] || { echo "FAIL sram lead: see $(CHECKS)/sram_lead.log"; exit 1; }
 
 # ============================================================================
 # Exit report
