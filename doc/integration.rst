@@ -204,28 +204,31 @@ edge. The paths between them pass the bus bridge and are bounded to one
 ``clk`` period (8.5106 ns), and the chip needs no phase relation between
 them.
 
-The insertion delay of run 05 in the ``func`` mode, as the clock arrival at
-the flops read from the clock sinks of the sign-off timing reports, is given
-below. Skew is the spread from the earliest to the latest flop. ``clk``
-drives 10,316 flops and ``hclk`` 93. The SRAM clock pins are driven about
-0.5 ns ahead of their capture flops (Bittern-RSP Specification, section 8)
-and are not among them.
+The insertion delay of run 12 in the ``func`` mode, as the clock arrival at
+the flops in sign-off's timing reports, is given below. Skew is the spread
+from the earliest to the latest flop. ``clk`` drives 10,316 flops and
+``hclk`` 93. The SRAM clock pins hang on an early branch of their own
+(Bittern-RSP Specification, section 8) and are not among them.
 
 =======  ===============  ================  =================  ===============  ========
 Clock    Corner           Earliest (ns)     Mean (ns)          Latest (ns)      Skew (ns)
 =======  ===============  ================  =================  ===============  ========
-clk      slow_1p08V_125C  1.805             2.822              3.260            1.455
-clk      typ_1p20V_25C    1.122             1.753              2.020            0.899
-clk      fast_1p32V_m40C  0.752             1.168              1.342            0.590
-hclk     slow_1p08V_125C  0.439             0.599              0.930            0.492
-hclk     typ_1p20V_25C    0.273             0.374              0.584            0.311
-hclk     fast_1p32V_m40C  0.181             0.249              0.389            0.208
+clk      slow_1p08V_125C  2.498             3.703              4.350            1.852
+clk      typ_1p20V_25C    1.527             2.270              2.663            1.136
+clk      fast_1p32V_m40C  0.994             1.477              1.733            0.738
+hclk     slow_1p08V_125C  0.449             0.615              0.956            0.507
+hclk     typ_1p20V_25C    0.279             0.382              0.597            0.319
+hclk     fast_1p32V_m40C  0.185             0.254              0.396            0.211
 =======  ===============  ================  =================  ===============  ========
 
-The tree of run 05 is built without latency balancing, so gated flops clock
-about 0.6 ns after ungated ones. The port registers of ``clk`` spread by
-0.866 ns at the slow corner, against 0.5 ns. The Liberty views of the release
-will carry the final insertion delays.
+The tree is built without latency balancing, so the gated subtrees clock
+later than the ungated registers, and the registers on port paths are
+brought near their mean by delay cells. Their spread from the mean is
+0.258 ns at slow, 0.159 ns at typical and 0.101 ns at fast for ``clk`` (limit
+0.5 ns), and 0.342, 0.215 and 0.143 ns for ``hclk`` (limit 0.625 ns). The
+port budgets of section 6 count from these mean arrivals. The Liberty views
+of section 10 hold the arcs at the ports, with the insertion delay inside
+them, and carry no on-chip variation (section 10).
 
 6 Port Budgets
 ==============
@@ -364,6 +367,26 @@ SPEF, slow                  parasitics at maximum RC
 SPEF, fast                  parasitics at minimum RC
 SDC                         stand-alone hand-off constraints of the ports and clocks
 ==========================  ============================================================
+
+The files are rsp.lef, rsp_slow.lib and rsp_fast.lib, rsp.v and rsp.pg.v,
+rsp.gds, rsp_slow.spef and rsp_fast.spef, and rsp_MODE_CORNER.sdc for the
+modes ``func`` and ``shift`` at the slow and fast corners. Each Liberty model
+is written in a timing session with its one corner loaded, from constraints
+without the clock port's driving cell, so that the fast view never carries
+the slow clock-to-output.
+
+The platform has one nominal set of extraction rules, so the slow SPEF is
+that extraction with capacitance times 1.12 and the fast SPEF times 0.88, as
+sign-off applies them. The timing models are nominal: the model writer leaves
+out the 5% on-chip variation derates of sign-off. The model check compares
+every setup, hold and clock-to-output arc with flat timing of the netlist and
+SPEF, and reports the margin that the derates add, which the chip must allow
+for at the block's ports (section 11).
+
+The LEF cannot cut a hole in the block's footprint, so the chip's flow must
+let the PVT monitor overlap the macro in the keep-out, where the LEF has no
+obstruction on Metal1 to Metal5. The free TopMetal1 tracks over the keep-out
+are listed in the LEF's header and in rsp.keepout.txt.
 
 11 Runs Behind These Figures
 ============================

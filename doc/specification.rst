@@ -769,6 +769,11 @@ activity:
 * the BIST controller outside BIST
 * the processing units by activity and by ``run``
 
-Idle SRAMs keep ``men`` low. The planned idle figure is 8% of full load, made
-up of the clock tree above the gates, the synchronizers and the hold replicas.
-It is a plan and has not been measured.
+Idle SRAMs keep ``men`` low. The planned idle figure was 8% of full load,
+made up of the clock tree above the gates, the synchronizers and the hold
+replicas. Measured on the release layout (run 12) it is 19.2%, 4.468 mW
+against 23.226 mW at the typical corner, so the requirement is not met. Of
+run 05's idle power, 63% was the always-on part of the clock tree and 24%
+the 228 ungated flops, 96 of them the event counters of the register file
+(run 09). Clock gates for those counters and a smaller always-on tree are
+the next steps.

@@ -98,10 +98,11 @@ exit-report:
 .PHONY: picture pin-table
 
 PYTHON_EXE ?= python3
+PICTURE    ?= runs/12_macros.png
 
 # The picture needs a Python with the klayout module
 picture:
-	$(PYTHON_EXE) scripts/macro_picture.py $(RESULTS)/6_final.def --out runs/05_macros.png
+	$(PYTHON_EXE) scripts/macro_picture.py $(RESULTS)/6_final.def --out $(PICTURE)
 
 pin-table:
 	$(PYTHON) scripts/pin_table.py $(RESULTS)/6_final.def --update doc/integration.rst
