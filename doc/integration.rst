@@ -14,9 +14,8 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``hclk`` at 48 MHz, and eight
 single-port SRAMs inside. Ports, registers and stream formats are given in
 Bittern-RSP Interface, and the design in Bittern-RSP Specification.
 
-The measured figures in this datasheet come from run 05, the
-``make signoff`` run from a clean checkout at RTL freeze. The block is not
-yet signed off (section 11), and the release run will refresh these figures.
+The measured figures in this datasheet come from run 12, the sign-off run
+of release 1.0 (section 11).
 
 2 Outline and Pins
 ==================
@@ -29,15 +28,15 @@ RTL freeze. It follows from 54% utilization of the core less the keep-out,
 an aspect ratio of 1.4:1 and a core inset of 15 um. The origin is the
 south-west corner, and the positions below are measured from it.
 
-The picture below shows the routed block of run 05 with its macros, the
+The picture below shows the routed block of run 12 with its macros, the
 edge of each macro that carries its signal pins, the keep-out and the four
 port rows.
 
-.. figure:: ../runs/05_macros.png
+.. figure:: ../runs/12_macros.png
    :width: 600
    :alt: rsp outline with eight named SRAMs, their pin edges, the PVT keep-out and the port rows
 
-   Run 05: SRAM pin edges in orange, signal ports as ticks with their count
+   Run 12: SRAM pin edges in orange, signal ports as ticks with their count
    per edge. Drawn by scripts/macro_picture.py from the routed DEF.
 
 2.2 Pins
@@ -47,7 +46,7 @@ Signal pins lie on the die edge. North and south pins are on Metal2 and
 their position is x, and west and east pins are on Metal3 and their
 position is y. Bus bits run in ascending order at the pitch given, except
 that ``scan_in`` and ``scan_out`` alternate, so each has twice the pitch.
-The table below is generated from the routed DEF of run 05 by
+The table below is generated from the routed DEF of run 12 by
 ``python3 scripts/pin_table.py DEF --update doc/integration.rst``.
 
 .. begin generated pins
@@ -106,16 +105,16 @@ the block's TopMetal1 straps cross it at x = 898.36 (VDD), 936.16 (VSS),
 keep-out and routes to it on TopMetal2.
 
 The monitor must sense the hot spot of the block. Under the testbench's
-workload activity at the typical corner, the power of run 05 was summed in
+workload activity at the typical corner, the power of run 12 was summed in
 150 um windows on a grid of which the keep-out is one window. The figures are
 given below.
 
 =====================================  ==================================
-Figure                                 Run 05
+Figure                                 Run 12
 =====================================  ==================================
 hottest window, centre                 (940, 857) um
-hottest window, power density          42.7 mW/mm2
-mean over occupied windows             6.8 mW/mm2
+hottest window, power density          36.1 mW/mm2
+mean over occupied windows             6.6 mW/mm2
 position against the keep-out          adjacent on the south, 150 um
                                        centre to centre
 =====================================  ==================================
@@ -130,7 +129,7 @@ This is a map of instance power, not a thermal simulation.
 
 The block's VDD and VSS pins are its TopMetal1 straps, which run north to
 south over the full height of the die. The table below is generated from the
-routed DEF of run 05 by the same command as the pin table. Positions are
+routed DEF of run 12 by the same command as the pin table. Positions are
 those of the strap centres from the west edge.
 
 .. begin generated straps
@@ -166,14 +165,14 @@ from the routed straps. A grid at another pitch or phase moves the feed
 points, and the drop must then be checked again.
 
 The block's share of the chip's drop budget is 2.5% of the supply on each
-rail. The measured static drop of run 05 at 1.20 V, with sign-off's workload
-power of 18.4 mW, is given below.
+rail. The measured static drop of run 12 at 1.20 V, with sign-off's workload
+power of 17.8 mW, is given below.
 
 ======  =================  ===========  ======
 Rail    Worst drop (mV)    Share (%)    Limit
 ======  =================  ===========  ======
-VDD     0.46               0.04         2.5%
-VSS     1.67               0.14         2.5%
+VDD     0.43               0.04         2.5%
+VSS     0.47               0.04         2.5%
 ======  =================  ===========  ======
 
 Each crossing is an ideal source in this analysis, so the drop in the
@@ -183,17 +182,17 @@ by the chip's own budget.
 4.3 Power
 ---------
 
-The power at the typical corner (1.20 V, 25 C) of run 05's final netlist and
+The power at the typical corner (1.20 V, 25 C) of run 12's final netlist and
 parasitics, with the testbench's workload and idle activity, is given below.
 
 ===============  ====================  ===========
 Activity         Standard cells (mW)   SRAMs (mW)
 ===============  ====================  ===========
-workload         24.17                 3.85
-idle             4.78                  0.34
+workload         23.23                 3.85
+idle             4.47                  0.34
 ===============  ====================  ===========
 
-The idle figure is 19.8% of the workload figure for the standard cells,
+The idle figure is 19.2% of the workload figure for the standard cells,
 against a limit of 15% (section 11).
 
 5 Clocks
@@ -290,7 +289,7 @@ ready, at most 7 ``hclk`` periods after the release.
 8.1 Scan
 --------
 
-The netlist of run 05 has 18 chains, 17 in ``clk`` of at most 607 flops
+The netlist of run 12 has 18 chains, 17 in ``clk`` of at most 607 flops
 and one in ``hclk`` of 93, with 10,409 flops on the chains. Both clocks shift at 20 MHz,
 so the longest chain loads in 30.4 us. ``test_mode`` is held at 1 throughout
 scan, which bypasses the reset synchronizers so that ``rst_n`` acts
@@ -391,22 +390,27 @@ are listed in the LEF's header and in rsp.keepout.txt.
 11 Runs Behind These Figures
 ============================
 
-Run 05 ran synthesis, scan, floorplan, placement, clock tree, routing and
-GDS, then ``signoff run`` with all its checks and the project's checks. The
-hot spot, power and scan figures come from the project's checks, and the
-timing, clock arrival and IR figures from the sign-off reports of that run.
-The pin table, the strap table and the picture were generated afterwards
-from its routed DEF.
+Run 12 is the sign-off run of release 1.0 (runs/12_release.rst). Its
+layout was built from a clean checkout through routing, then the ECO stage
+and finishing, and ``signoff run`` with all its checks, the project's own
+checks, the views and the model check ran on it. The timing, clock arrival,
+IR and power figures of this datasheet come from the sign-off reports of
+that run, the hot spot, idle power and scan figures from the own checks, and
+the pin table, strap table and picture from its routed DEF.
 
-Three figures of the run miss their limits, and the release run must clear
-them:
+Three targets of the block miss on this layout:
 
-* setup at the slow corner misses by 0.407 ns in the LDL's reciprocal path
-* the port registers of ``clk`` spread by 0.866 ns against 0.5 ns
-* idle standard-cell power is 19.8% of the workload power against 15%
+* idle standard-cell power is 19.2% of the workload power against 15%
+* the SRAM clock pins lead their first capture register by 0.117 to
+  0.570 ns against at least 0.40 ns, although every SRAM read path meets
+  setup
+* no ``A_DOUT`` capture flop lies within 30 um of its pin (worst 322.7 um)
 
-DRC with the kit's main and extra decks found no marker, and LVS passed.
-Density was not checked, and no ATPG was run, so scan fault coverage is not
-known. The deliverables of section 10 were not built from run 05, and the
-block's own Liberty views, which will carry its final timing, do not exist
-yet.
+The timing models are nominal. Under the 5% on-chip variation derates of
+sign-off, flat timing at the ports is worse than the models by up to
+0.304 ns of setup and 0.252 ns of hold at the slow corner, and 0.124 and
+0.096 ns at the fast corner, so the chip must time the block's ports with
+its own derates on the model arcs or keep that margin.
+
+DRC density was not checked, and no ATPG was run, so scan fault coverage is
+not known.
