@@ -38,7 +38,7 @@ The table gives the time of each stage.
    routing     3,731    409c0f6
    ECO         776      56f8cb9
    finishing   189      56f8cb9
-   sign-off    running  cc97162
+   sign-off    7,322    cc97162
    ==========  =======  =============
 
 ECO
@@ -68,13 +68,14 @@ is summarised below.
 Sign-off
 --------
 
-Every check of ``signoff run`` that had ended when this record was written
-passed (26 checks, among them slack, clocks, electrical, power, IR, LVS,
-gate-level simulation, mutants and the register comparison). DRC had run the
-main decks (front and back), the wells deck and extra decks 1, 2, 3 and 5
-with no marker, and extra decks 0 and 4 were still running. The mutants
-caught 28 of 30 (three drawn mutants were equivalent) and 20 of 20 in
-control logic, with the two survivors of run 05.
+The verdict line was ``SIGNOFF PASS rsp: 29 passed; not applicable: lock,
+frozen, rebuilt, levels, faults``. DRC ran the main decks and all extra
+decks in 6,592 s with no marker, and the record check matched
+runs/signoff.csv. The mutants caught 28 of 30 (three drawn mutants were
+equivalent) and 20 of 20 in control logic, with the two survivors of run 05.
+``make signoff`` took 7,322 s on the kept stages and exited with status 2,
+because the own checks and the exit report fail on the power ratio, the SRAM
+lead and the capture target.
 
 The worst paths of each mode and corner are listed below.
 
