@@ -175,3 +175,37 @@ names the run or check that shows it.
 |       | on run 03's extraction.                      |          | uncertainty with no spare at the fast    |                                      |
 |       |                                              |          | corner.                                  |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+4 Review of the Release 1.0 Records
+===================================
+
+The records of run 12 (release 1.0) were compared with the specification and
+the layout. The two own checks that fail there gave the findings below.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
++=======+==============================================+==========+==========================================+======================================+
+| 11    | The SRAM clock lead is set at the tree stage | medium   | The ECO stage measures the lead again on | ``make check-sram-lead`` on the      |
+|       | on placement parasitics. Once routed, five   |          | the extraction at the slow corner and    | release layout (run 13), and the     |
+|       | SRAMs led their first capture register by    |          | takes delay cells off the leaf of each   | ECO record, which lists the lead of  |
+|       | less than the 0.40 ns floor (``power_map``   |          | SRAM that falls short of 0.5 ns          | every SRAM.                          |
+|       | 0.117 ns), so the read margin of section 6   |          | (section 8).                             |                                      |
+|       | was 0.28 ns smaller than planned.            |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 12    | Section 6 asks that every ``A_DOUT`` bit be  | medium   | Open. One capture register per bit,      | The capture item of                  |
+|       | captured by a flop within 30 um of its pin   |          | shared by the BIST collar, the save      | ``scripts/check_floorplan.py``,      |
+|       | with no logic between, but the RTL gives     |          | registers and the processing capture,    | which fails (pending row             |
+|       | each bit two scan flops (the BIST collar's   |          | is an RTL change to the SRAM wrappers    | ``capture``).                        |
+|       | read register and the processing capture),   |          | and ``rsp_map`` and needs a review of    |                                      |
+|       | and the power map four and the multiplexer   |          | its own.                                 |                                      |
+|       | of section 5.3. By                           |          |                                          |                                      |
+|       | ``scripts/capture_capacity.py``, at most     |          |                                          |                                      |
+|       | 138 flops of 16.8 um fit within 30 um of     |          |                                          |                                      |
+|       | the 64 pins of a 512x64 SRAM outside its     |          |                                          |                                      |
+|       | 20 um halo: two a bit (128) fill that band   |          |                                          |                                      |
+|       | and leave no way to the input pins on the    |          |                                          |                                      |
+|       | same edge (the placement hook of run 09      |          |                                          |                                      |
+|       | overflowed global routing), and the power    |          |                                          |                                      |
+|       | map's four (256) and its multiplexer cannot  |          |                                          |                                      |
+|       | meet the target at all.                      |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

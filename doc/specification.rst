@@ -622,7 +622,15 @@ pins by query, so they follow any change of the netlist.
    lead adds 0.5 ns to the 1.13 ns read margin of section 6, and it widens
    the hold margin at the SRAM inputs, whose hold times are 0.85 to 1.05 ns.
    It costs the SRAM inputs 0.5 ns of setup, which the setup figures of
-   every corner include.
+   every corner include. The lead is set on placement parasitics, and on
+   the first release layout (run 12) routing moved it by up to 0.34 ns.
+   The ECO stage therefore measures it again on the extraction at the slow
+   corner and takes delay off the leaf of each SRAM whose lead is more than
+   0.05 ns short of 0.55 ns: walking up from the leaf buffer, delay cells are
+   bypassed, and one whose removal would overshoot the target by more than
+   0.05 ns is swapped for the smaller delay cell or buffer that comes
+   nearest it. The target lies 0.05 ns above the plan's 0.5 ns because the
+   ECO's own rerouting moved a lead by up to 0.053 ns in its trial.
 2. Gate skew. A gate whose registers miss setup by capture, while the paths
    they launch have slack, gets delay cells at its clock pin, which shifts
    its whole subtree. The shift is the smallest of the missing slack plus

@@ -147,6 +147,14 @@ export RSP_ECO_MAX_FANOUT  = 8
 # limit of 150 ps reads about 1.3 times higher at slow.
 export RSP_ECO_CLOCK_SLEW  = 0.170
 
+# SRAM clock pins lead their capture registers by RSP_SRAM_LEAD at the tree stage, on placement
+# parasitics. On the extraction, an SRAM whose lead at the slow corner falls short of this
+# gets delay cells taken off its leaf (the floor of the check is 0.40 ns). The target lies
+# 0.05 ns above the planned 0.5 ns, because the ECO's own rerouting moved a lead by up to
+# 0.053 ns in its trial on the first release layout.
+export RSP_ECO_SRAM_LEAD   = 0.55
+export RSP_ECO_SRAM_LEAD_TOLERANCE = 0.05
+
 # Extraction scale at each corner, the max and min RC of sign-off
 export RSP_ECO_RC_SLOW     = 1.12
 export RSP_ECO_RC_FAST     = 0.88

@@ -75,6 +75,76 @@ proc timing_figures {} {
     return $figures
 }
 
+# SRAM clock lead
+# Each SRAM clock pin must lead the first register that captures its A_DOUT. The lead is set at
+# the clock tree stage on placement parasitics, and it moved by up to 0.34 ns once routed (the
+# capture registers' tree sped up more than the SRAM branch on the first release layout).
+# The walk to the capture registers is the one of scripts/check_sram_lead.tcl, kept apart so that
+# the check shares no code with the flow that it judges.
+proc sram_capture_arrival {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    set seen    [dict create]
+    set capture {}
+    for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                if {[[$load getMaster] findMTerm CLK] ne "NULL"} {
+                    lappend capture [get_property [get_pins "[$load getName]/CLK"] arrival_max_rise]
+                } elseif {![[$load getMaster] isBlock]} {
+                    foreach out [$load getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend next [$out getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    if {[llength $capture] == 0} {
+        error "eco: no capture register behind [$inst getName]"
+    }
+    return [tcl::mathfunc::min {*}$capture]
+}
+
+proc sram_leads {label} {
+    set leads [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set sram [get_property [get_pins "[$inst getName]/A_CLK"] arrival_max_rise]
+        set lead [expr {[sram_capture_arrival $inst] - $sram}]
+        dict set leads [$inst getName] $lead
+        puts [format "eco: SRAM lead %-6s %-18s A_CLK %.3f ns, lead %.3f ns" $label [$inst getName] $sram $lead]
+    }
+    return $leads
+}
+
+# The driver of a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # ============================================================================
 # Before
 # ============================================================================
@@ -117,6 +187,91 @@ foreach net [$block getNets] {
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
+
+# SRAM clock lead
+# An SRAM whose lead at the slow corner is short of RSP_ECO_SRAM_LEAD loses delay from its
+# leaf. Walking up from the leaf buffer, each delay cell that drives only the next stage is
+# bypassed while that stays within RSP_ECO_SRAM_LEAD_TOLERANCE of the target. A cell whose
+# removal would overshoot further is swapped for the smaller delay cell or buffer that comes
+# nearest the target instead, and the walk ends there.
+set lead_target $::env(RSP_ECO_SRAM_LEAD)
+set tolerance   $::env(RSP_ECO_SRAM_LEAD_TOLERANCE)
+set bypassed 0
+set swapped  0
+
+proc cell_delay {cell} {
+    return [expr {[get_property [get_pins "[$cell getName]/X"] arrival_max_rise]
+                  - [get_property [get_pins "[$cell getName]/A"] arrival_max_rise]}]
+}
+
+dict for {name lead} [sram_leads before] {
+    set need [expr {$lead_target - $lead}]
+    if {$need <= $tolerance} {
+        continue
+    }
+    set leaf [[net_driver [[[$block findInst $name] findITerm A_CLK] getNet]] getInst]
+    set leaf_input [$leaf findITerm A]
+    set taken 0.0
+    while {$taken < $need - $tolerance} {
+        set net    [$leaf_input getNet]
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        set master [[$cell getMaster] getName]
+        if {$loads != 1 || ![regexp {^sg13g2_(buf|dlygate)} $master]} {
+            break
+        }
+        set delay [cell_delay $cell]
+        if {$taken + $delay > $need + $tolerance} {
+            # The smaller cell whose remaining delay leaves the lead nearest the target
+            set best ""
+            set best_miss 1e9
+            foreach candidate {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1} {
+                if {$candidate eq $master} {
+                    continue
+                }
+                replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$candidate] 0]
+                set reduction [expr {$delay - [cell_delay $cell]}]
+                set miss [expr {abs($taken + $reduction - $need)}]
+                if {$reduction > 0 && $miss < $best_miss} {
+                    set best $candidate
+                    set best_miss $miss
+                    set best_reduction $reduction
+                }
+            }
+            if {$best ne "" && $best_miss < abs($taken + $delay - $need)} {
+                replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$best] 0]
+                set taken [expr {$taken + $best_reduction}]
+                incr swapped
+                puts [format "eco: %s leaf delay cell %s becomes %s, %.3f ns less" $name [$cell getName] $best $best_reduction]
+                break
+            }
+            replace_cell [get_cells [$cell getName]] [lindex [get_lib_cells */$master] 0]
+        }
+        set upper [[$cell findITerm A] getNet]
+        $leaf_input disconnect
+        [$cell findITerm A] disconnect
+        [$cell findITerm X] disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        $leaf_input connect $upper
+        set taken [expr {$taken + $delay}]
+        incr bypassed
+        puts [format "eco: %s leaf bypasses a delay cell of %.3f ns" $name $delay]
+    }
+    if {$taken < $need - $tolerance} {
+        puts [format "eco: %s lead short by %.3f ns with no delay cell left on its leaf" $name [expr {$need - $taken}]]
+    }
+}
+puts "eco: SRAM leaf delay cells bypassed: $bypassed, swapped: $swapped"
 
 # Clock pins with slow edges
 # The port deskew moves late registers up a level of their subtree, onto a net that also
@@ -289,6 +444,7 @@ if {$changed} {
     file copy -force $results/5_3_fillcell.odb $results/5_4_eco.odb
 }
 set after [timing_figures]
+set leads_after [sram_leads after]
 report_checks -path_delay max -group_path_count 1 -format end
 
 # The finishing stage reads 5_route.odb
@@ -333,6 +489,11 @@ puts $record [format "%-28s %12d" "antenna repair rounds" $antenna_rounds]
 puts $record [format "%-28s %12d" "antenna diodes added" $antenna_diodes]
 puts $record [format "%-28s %12d" "antenna nets" $antenna_nets]
 puts $record [format "%-28s %12d" "route violations" $violations]
+puts $record [format "%-28s %12d" "SRAM leaf cells bypassed" $bypassed]
+puts $record [format "%-28s %12d" "SRAM leaf cells swapped" $swapped]
+dict for {name lead} $leads_after {
+    puts $record [format "%-28s %12.3f" "SRAM lead [file dirname $name] (ns)" $lead]
+}
 puts $record [format "%-28s %12d" "runtime (s)" [expr {[clock seconds] - $started}]]
 close $record
 
