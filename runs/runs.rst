@@ -27,5 +27,6 @@ area. A dash marks a figure that the stage does not give.
    10   ECO stage on run 05          GDS          -0.213   -2.203   0.083    \-        0      \-
    11   Clean build of 409c0f6       GDS          +0.071   0.000    0.006    0         \-     \-
    12   Release 1.0, cc97162         GDS          +0.065   0.000    0.083    0         \-     1,227,400
+   13   Gates at root, light branch  clock tree   -1.212   \-       \-       \-        \-     \-
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
