@@ -31,6 +31,16 @@ check-xstate:
 	scripts/xcheck.sh --runs rtl,netlist $(RESULTS)/1_2_yosys.v $(CHECKS)/xstate
 
 # ============================================================================
+# Clock gates
+# ============================================================================
+
+.PHONY: check-gates
+
+# Each gated register group against its ungated original, proved with SymbiYosys
+check-gates:
+	tests/formal/gates.sh --work $(CHECKS)/gates
+
+# ============================================================================
 # Power
 # ============================================================================
 

@@ -110,6 +110,8 @@ module rsp_regs (
     logic [2:0]  irq_set;
     logic [2:0]  irq_clear;
     logic [16:0] pivot_clamp_sum;
+    logic        count_event;
+    logic        count_clock;
 
     // ========================================================================
     // Access decode
@@ -255,7 +257,18 @@ module rsp_regs (
 
     assign pivot_clamp_sum = {1'b0, pivot_clamp_count} + {14'd0, ldl_clamp_count};
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // One gate for all six counters, because their events are rare
+    assign count_event = update_done_event | tag_drop_event | frame_error_event | ldl_clamp_strobe |
+                         trigger_drop_event | bist_abort_event;
+
+    rsp_clock_gate count_gate (
+        .clk         (clk),
+        .enable      (count_event),
+        .test_enable (scan_en),
+        .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock or negedge reset_n) begin
         if (!reset_n) begin
             update_count       <= '0;
             tag_drop_count     <= '0;

@@ -1,0 +1,156 @@
+#!/usr/bin/env bash
+# ============================================================================
+# gates.sh : Equivalence proofs of the clock-gated register groups
+# ============================================================================
+#
+# gates.sh [--base REV] [--gate FILE] [--work WORK] [--timeout SECONDS] [MODULE]...
+#
+# Proves each MODULE (default: every module with a miter here) sequentially equivalent to its ungated
+# version at REV. --gate proves FILE in place of rtl/MODULE.sv. Any result other than a proof is a FAIL.
+
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+formal=$root/tests/formal
+
+base=0cf9bef
+gate_file=
+work=
+timeout=1800
+modules=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --base | --gate | --work | --timeout)
+            [ -n "${2:-}" ] || { echo "FAIL gates: $1 needs a value"; exit 1; }
+            case $1 in
+                --base) base=$2 ;;
+                --gate) gate_file=$(realpath "$2") ;;
+                --work) work=$2 ;;
+                --timeout) timeout=$2 ;;
+            esac
+            shift 2
+            ;;
+        -*)
+            echo "FAIL gates: unknown option $1"
+            exit 1
+            ;;
+        *)
+            modules+=("$1")
+            shift
+            ;;
+    esac
+done
+work=${work:-$(mktemp -d /tmp/gates.XXXXXX)}
+mkdir -p "$work"
+work=$(realpath "$work")
+
+if [ ${#modules[@]} -eq 0 ]; then
+    for miter in "$formal"/*_miter.sv; do
+        name=$(basename "$miter" _miter.sv)
+        modules+=("$name")
+    done
+fi
+if [ -n "$gate_file" ] && [ ${#modules[@]} -ne 1 ]; then
+    echo "FAIL gates: --gate needs exactly one module"
+    exit 1
+fi
+
+for tool in sby yosys yosys-abc git; do
+    command -v $tool > /dev/null || { echo "FAIL gates: $tool not found"; exit 1; }
+done
+
+# ============================================================================
+# Proof runs
+# ============================================================================
+
+parameters() {
+    case $1 in
+        *) echo "-" ;;
+    esac
+}
+
+prove() {
+    local module=$1 parameter=$2
+    local name=$module
+    local started=$SECONDS
+    [ "$parameter" = "-" ] || name=${module}_${parameter/=/}
+    local folder=$work/$name
+    rm -rf "$folder"
+    mkdir -p "$folder"
+
+    local miter=$formal/${module}_miter.sv
+    if [ ! -f "$miter" ]; then
+        echo "FAIL gates $name: no miter $miter"
+        return 1
+    fi
+    if ! git -C "$root" show "$base:rtl/$module.sv" > "$folder/ungated.sv" 2> "$folder/git.log"; then
+        echo "FAIL gates $name: the ungated $module is not at $base"
+        return 1
+    fi
+    sed "s/^module $module\b/module ${module}_gold/" "$folder/ungated.sv" > "$folder/gold.sv"
+    local gate=${gate_file:-$root/rtl/$module.sv}
+    if ! grep -q "^module $module\b" "$gate"; then
+        echo "FAIL gates $name: $gate does not define $module"
+        return 1
+    fi
+    cp "$gate" "$folder/gate.sv"
+
+    cp "$root/rtl/rsp_clock_gate.sv" "$root/scripts/cell_models.v" "$miter" "$folder/"
+    local sources=(gold.sv gate.sv rsp_clock_gate.sv cell_models.v "${module}_miter.sv")
+    local override=
+    [ "$parameter" = "-" ] || override="-G $parameter"
+    {
+        echo "[options]"
+        echo "mode prove"
+        echo "multiclock on"
+        echo "timeout $timeout"
+        echo
+        echo "[engines]"
+        echo "abc pdr"
+        echo
+        echo "[script]"
+        echo "read_slang --top ${module}_miter $override ${sources[*]}"
+        echo "prep -top ${module}_miter"
+        echo
+        echo "[files]"
+        for file in "${sources[@]}"; do
+            echo "$folder/$file"
+        done
+    } > "$folder/proof.sby"
+
+    (cd "$folder" && sby -f proof.sby > sby.log 2>&1)
+    local verdict
+    verdict=$(grep -oE 'DONE \([A-Z]+, rc=[0-9]+\)' "$folder/sby.log" | tail -1)
+    if [ "$verdict" = "DONE (PASS, rc=0)" ]; then
+        echo "PASS gates $name: equivalent to $module at $base from reset ($((SECONDS - started)) s)"
+        return 0
+    fi
+    local step
+    step=$(grep -oE 'failed assertion .* step [0-9]+' "$folder/sby.log" | grep -oE '[0-9]+$' | head -1)
+    if [ -n "$step" ]; then
+        echo "FAIL gates $name: outputs differ from $module at $base at step $step," \
+             "trace $folder/proof/engine_0/trace.vcd"
+    else
+        echo "FAIL gates $name: no proof (${verdict:-sby stopped}), see $folder/sby.log"
+        grep -E 'ERROR|error:' "$folder/sby.log" | head -5 | sed 's/^/    /'
+    fi
+    return 1
+}
+
+passed=0
+failed=0
+for module in "${modules[@]}"; do
+    for parameter in $(parameters "$module"); do
+        if prove "$module" "$parameter"; then
+            passed=$((passed + 1))
+        else
+            failed=$((failed + 1))
+        fi
+    done
+done
+
+if [ $failed -ne 0 ]; then
+    echo "FAIL gates: $failed of $((passed + failed)) proofs failed"
+    exit 1
+fi
+echo "PASS gates: $passed of $passed proofs"
