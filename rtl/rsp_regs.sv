@@ -91,6 +91,8 @@ module rsp_regs (
     logic        map_access;
     logic        register_write;
     logic        register_read;
+    logic        access_load;
+    logic        access_clock;
     logic        config_clock;
     logic        read_load;
     logic        read_clock;
@@ -109,6 +111,9 @@ module rsp_regs (
     logic [4:0]  status_clear;
     logic [2:0]  irq_set;
     logic [2:0]  irq_clear;
+    logic        irq_pending;
+    logic        status_load;
+    logic        status_clock;
     logic [16:0] pivot_clamp_sum;
     logic        count_event;
     logic        count_clock;
@@ -122,7 +127,17 @@ module rsp_regs (
     assign register_write = reg_req & reg_write & ~map_access;
     assign register_read  = reg_req & ~reg_write & ~map_access;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // Each of these flops holds a one-cycle pulse, so a set flop opens the gate again to clear itself
+    assign access_load = reg_req | map_rd_done | reg_ack | reg_error | map_rd_req;
+
+    rsp_clock_gate access_gate (
+        .clk         (clk),
+        .enable      (access_load),
+        .test_enable (scan_en),
+        .gated_clk   (access_clock)
+    );
+
+    always_ff @(posedge access_clock or negedge reset_n) begin
         if (!reset_n) begin
             reg_ack    <= 1'b0;
             reg_error  <= 1'b0;
@@ -238,8 +253,19 @@ module rsp_regs (
     assign irq_set   = {frame_error_event | overrun_event, detection_event, update_done_event};
     assign irq_clear = (register_write & (word == IRQ_STATUS)) ? reg_wdata[2:0] : 3'd0;
 
+    // irq_level follows the pending interrupts one edge later, so a difference between the two opens the gate
+    assign irq_pending = |(irq_status & irq_enable);
+    assign status_load = (|{status_set, status_clear, irq_set, irq_clear}) | (irq_pending != irq_level);
+
+    rsp_clock_gate status_gate (
+        .clk         (clk),
+        .enable      (status_load),
+        .test_enable (scan_en),
+        .gated_clk   (status_clock)
+    );
+
     // A new event wins over a clear in the same cycle, so that no event is lost
-    always_ff @(posedge clk or negedge reset_n) begin
+    always_ff @(posedge status_clock or negedge reset_n) begin
         if (!reset_n) begin
             status_sticky <= '0;
             irq_status    <= '0;
@@ -247,7 +273,7 @@ module rsp_regs (
         end else begin
             status_sticky <= (status_sticky & ~status_clear) | status_set;
             irq_status    <= (irq_status & ~irq_clear) | irq_set;
-            irq_level     <= |(irq_status & irq_enable);
+            irq_level     <= irq_pending;
         end
     end
 
