@@ -70,6 +70,8 @@ module rsp_map #(
     logic                write_lower;
     logic                write_upper;
     logic [8:0]          cell_offset;
+    logic                write_active;
+    logic                write_clock;
 
     logic                processing_read;
     logic                ahb_issue;
@@ -78,6 +80,10 @@ module rsp_map #(
     logic                port_processing_read;
     logic                port_ahb_read;
     logic                ahb_capture_due;
+    logic                port_active;
+    logic                port_clock;
+    logic                ahb_active;
+    logic                ahb_clock;
 
     logic                read_issued;
     logic                read_on_dout;
@@ -101,6 +107,8 @@ module rsp_map #(
     logic                holding_clock;
     logic                macro_read;
     logic                macro_processing_read;
+    logic                pending_active;
+    logic                pending_clock;
 
     // ========================================================================
     // Lane collection
@@ -129,8 +137,16 @@ module rsp_map #(
     assign write_upper    = run & ~abort & (write_state == 2'd2);
     assign map_write_done = write_upper & write_last;
     assign cell_offset    = {lane_result_cell, 5'd0} + {2'd0, lane_result_cell, 3'd0};
+    assign write_active   = abort | restart | take | write_lower | write_upper;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    rsp_clock_gate write_gate (
+        .clk         (clk),
+        .enable      (write_active),
+        .test_enable (scan_en),
+        .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock or negedge reset_n) begin
         if (!reset_n) begin
             write_state <= 2'd0;
             write_last  <= 1'b0;
@@ -211,7 +227,17 @@ module rsp_map #(
     assign ahb_issue       = ahb_pending & ~map_stop & ~write_lower & ~write_upper & ~processing_read;
     assign power_map_bm    = '1;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // A set power_map_men opens the gate again, so that the port returns to idle
+    assign port_active = write_lower | write_upper | processing_read | ahb_issue | power_map_men;
+
+    rsp_clock_gate port_gate (
+        .clk         (clk),
+        .enable      (port_active),
+        .test_enable (scan_en),
+        .gated_clk   (port_clock)
+    );
+
+    always_ff @(posedge port_clock or negedge reset_n) begin
         if (!reset_n) begin
             power_map_men        <= 1'b0;
             power_map_wen        <= 1'b0;
@@ -241,7 +267,16 @@ module rsp_map #(
     // AHB map read
     // ========================================================================
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    assign ahb_active = map_rd_req | ahb_issue | port_ahb_read | ahb_capture_due | map_rd_done;
+
+    rsp_clock_gate ahb_gate (
+        .clk         (clk),
+        .enable      (ahb_active),
+        .test_enable (scan_en),
+        .gated_clk   (ahb_clock)
+    );
+
+    always_ff @(posedge ahb_clock or negedge reset_n) begin
         if (!reset_n) begin
             ahb_pending     <= 1'b0;
             ahb_address     <= '0;
@@ -318,8 +353,16 @@ module rsp_map #(
     assign save                  = ~abort & macro_read & dout_pending & ~(capture & ~any_slot);
     assign save_slot             = slot_kept[0];
     assign save_enable           = save ? (2'b01 << save_slot) : 2'b00;
+    assign pending_active        = abort | macro_read | capture;
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    rsp_clock_gate pending_gate (
+        .clk         (clk),
+        .enable      (pending_active),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clock)
+    );
+
+    always_ff @(posedge pending_clock or negedge reset_n) begin
         if (!reset_n) begin
             dout_pending <= 1'b0;
             slot_valid   <= '0;

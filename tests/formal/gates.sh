@@ -63,8 +63,10 @@ done
 # Proof runs
 # ============================================================================
 
+# rsp_map is proved at the lane count of the block and at its own default
 parameters() {
     case $1 in
+        rsp_map) echo "LANES=2 LANES=4" ;;
         *) echo "-" ;;
     esac
 }
@@ -125,10 +127,10 @@ prove() {
         echo "PASS gates $name: equivalent to $module at $base from reset ($((SECONDS - started)) s)"
         return 0
     fi
-    local step
-    step=$(grep -oE 'failed assertion .* step [0-9]+' "$folder/sby.log" | grep -oE '[0-9]+$' | head -1)
-    if [ -n "$step" ]; then
-        echo "FAIL gates $name: outputs differ from $module at $base at step $step," \
+    if [ "$verdict" = "DONE (FAIL, rc=2)" ]; then
+        local frame
+        frame=$(grep -oE 'asserted in frame [0-9]+' "$folder/sby.log" | grep -oE '[0-9]+$' | head -1)
+        echo "FAIL gates $name: outputs differ from $module at $base at step ${frame:-unknown}," \
              "trace $folder/proof/engine_0/trace.vcd"
     else
         echo "FAIL gates $name: no proof (${verdict:-sby stopped}), see $folder/sby.log"
