@@ -29,6 +29,8 @@ module rsp_det_queue (
     logic [2:0]              count;
     logic                    output_free;
     logic                    load_output;
+    logic                    control_active;
+    logic                    control_clock;
     logic [2:0]              occupancy;
     logic [DEPTH-1:0]        entry_write;
     logic [DEPTH-1:0]        entry_clock;
@@ -42,7 +44,17 @@ module rsp_det_queue (
     assign output_free = ~det_valid | det_ready;
     assign load_output = output_free & (count != 3'd0);
 
-    always_ff @(posedge clk or negedge reset_n) begin
+    // An accepted last word clears det_valid without a load
+    assign control_active = push_valid | load_output | (det_valid & det_ready);
+
+    rsp_clock_gate control_gate (
+        .clk         (clk),
+        .enable      (control_active),
+        .test_enable (scan_en),
+        .gated_clk   (control_clock)
+    );
+
+    always_ff @(posedge control_clock or negedge reset_n) begin
         if (!reset_n) begin
             write_pointer <= '0;
             read_pointer  <= '0;
