@@ -34,6 +34,8 @@ module rsp_sram_64x64 (
     logic              read_issued;
     logic              compare_pending;
     logic              capture_clk;
+    logic              result_active;
+    logic              result_clk;
     logic [63:0]       read_data;
     logic              read_expect;
 
@@ -78,7 +80,16 @@ module rsp_sram_64x64 (
     end
 
     // Sticky result
-    always_ff @(posedge clk or negedge reset_n) begin
+    assign result_active = bist_en | bist_clear | read_issued | compare_pending;
+
+    rsp_clock_gate result_gate (
+        .clk         (clk),
+        .enable      (result_active),
+        .test_enable (scan_en),
+        .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge reset_n) begin
         if (!reset_n) begin
             read_issued     <= 1'b0;
             compare_pending <= 1'b0;

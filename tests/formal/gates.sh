@@ -71,6 +71,13 @@ parameters() {
     esac
 }
 
+# The SRAM wrappers take empty macros, whose read data the miter drives
+models() {
+    case $1 in
+        rsp_sram_*) echo "sram_macros.sv" ;;
+    esac
+}
+
 prove() {
     local module=$1 parameter=$2
     local name=$module
@@ -97,8 +104,12 @@ prove() {
     fi
     cp "$gate" "$folder/gate.sv"
 
+    local sources=(gold.sv gate.sv rsp_clock_gate.sv cell_models.v $(models "$module") "${module}_miter.sv")
+    local file
     cp "$root/rtl/rsp_clock_gate.sv" "$root/scripts/cell_models.v" "$miter" "$folder/"
-    local sources=(gold.sv gate.sv rsp_clock_gate.sv cell_models.v "${module}_miter.sv")
+    for file in $(models "$module"); do
+        cp "$formal/$file" "$folder/"
+    done
     local override=
     [ "$parameter" = "-" ] || override="-G $parameter"
     {

@@ -1,0 +1,69 @@
+// ============================================================================
+// rsp_sram_512x64_miter.sv : Ungated against gated 512x64 SRAM wrapper
+// ============================================================================
+
+module rsp_sram_512x64_miter (
+    input  logic        clk,
+    input  logic        reset_n,
+    input  logic        scan_en,
+    input  logic        men,
+    input  logic        wen,
+    input  logic        ren,
+    input  logic [8:0]  addr,
+    input  logic [63:0] din,
+    input  logic [63:0] bm,
+    input  logic        bist_en,
+    input  logic        bist_men,
+    input  logic        bist_wen,
+    input  logic        bist_ren,
+    input  logic [8:0]  bist_addr,
+    input  logic        bist_pattern,
+    input  logic        bist_check,
+    input  logic        bist_expect,
+    input  logic        bist_clear,
+    input  logic [63:0] macro_dout
+);
+
+    logic [63:0] gold_dout;
+    logic [63:0] gate_dout;
+    logic        gold_fail;
+    logic        gate_fail;
+
+    rsp_sram_512x64_gold gold (
+        .*,
+        .dout      (gold_dout),
+        .bist_fail (gold_fail)
+    );
+
+    rsp_sram_512x64 gate (
+        .*,
+        .dout      (gate_dout),
+        .bist_fail (gate_fail)
+    );
+
+    // ========================================================================
+    // Reset first, then compare
+    // ========================================================================
+
+    (* gclk *) logic step;
+    logic            first = 1'b1;
+
+    always_ff @(posedge step) begin
+        first <= 1'b0;
+    end
+
+    // Both macros see the same inputs, so one free word stands for the read data of both
+    assign gold.macro.A_DOUT = macro_dout;
+    assign gate.macro.A_DOUT = macro_dout;
+
+    // The capture registers have no reset, so both copies start from the same unknown contents
+    always_comb begin
+        if (first) begin
+            assume (!reset_n);
+            assume (gold.read_data == gate.read_data);
+            assume (gold.read_expect == gate.read_expect);
+        end
+        assert ({gold_dout, gold_fail} == {gate_dout, gate_fail});
+    end
+
+endmodule
