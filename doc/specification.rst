@@ -610,6 +610,39 @@ costs 1.2 mW more than ``sg13g2_buf_4`` (both at the tree stage, run 09).
 Fanout is at most 8 at every level. ``hclk`` has its own small tree in the
 north, next to the AHB slave.
 
+A clock gate is open in every cycle in which a register behind it can
+change, so gating never alters the function. A register that holds a
+one-cycle pulse keeps its gate open while it is set, so that it can return to
+0. The control registers of the always-on units and of the power map are
+gated as listed below.
+
+.. table:: Clock gates of the control registers
+
+   ==================  ===================  ========================================  ==============================================
+   Gate                Module               Registers                                 Open on
+   ==================  ===================  ========================================  ==============================================
+   ``count_gate``      ``rsp_regs``         the six event counters                    any counted event
+   ``access_gate``     ``rsp_regs``         ``reg_ack``, ``reg_error``,               a transfer or a map read return, or one of
+                                            ``map_rd_req``                            the three set
+   ``status_gate``     ``rsp_regs``         ``status_sticky``, ``irq_status``,        a status or interrupt event, a clear of
+                                            ``irq_level``                             either, or ``irq_level`` unlike the enabled
+                                                                                      pending interrupts
+   ``write_gate``      ``rsp_map``          write sequence, ``map_valid``             ``abort``, ``restart``, a taken round or a
+                                                                                      map write
+   ``port_gate``       ``rsp_map``          power-map SRAM port registers             an SRAM access, or ``power_map_men`` set
+   ``ahb_gate``        ``rsp_map``          AHB map read                              a request, its issue or a read in flight
+   ``pending_gate``    ``rsp_map``          save-slot flags                           ``abort``, a macro read or a capture
+   ``control_gate``    ``rsp_det_queue``    pointers, count, ``det_valid``            a push, an output load or an accepted last
+                                                                                      word
+   ``result_gate``     SRAM wrappers        ``read_issued``, ``compare_pending``,     ``bist_en``, ``bist_clear``, or a pending read
+                                            ``bist_fail``                             or compare
+   ==================  ===================  ========================================  ==============================================
+
+The registers left on ``clk`` are the synchronizers, the hold request and its
+replicas, the ``clk`` half of the bus bridge, the sample phase, trigger
+hand-over and overrun flags of ``rsp_ingest``, the history read pipeline, the
+abort record flags of ``rsp_cfar`` and the BIST start edge detector.
+
 Three structures are added after the tree is built. The flow finds their
 pins by query, so they follow any change of the netlist.
 
@@ -771,10 +804,11 @@ against 1 to 4 fJ for a logic cell, so every unit is clock-gated by its own
 activity:
 
 * ingest and the history write registers per accepted sample
-* the register file and bridge per transfer
+* the register file and bridge per transfer, and the counters, status and
+  interrupt flops of the register file per event
 * the detection queue per push or pop
-* the map read path per AHB read
-* the BIST controller outside BIST
+* the map read path per AHB read, and the power-map port per access
+* the BIST controller and the result flops of the SRAM wrappers outside BIST
 * the processing units by activity and by ``run``
 
 Idle SRAMs keep ``men`` low. The planned idle figure was 8% of full load,
@@ -783,5 +817,7 @@ replicas. Measured on the release layout (run 12) it is 19.2%, 4.468 mW
 against 23.226 mW at the typical corner, so the requirement is not met. Of
 run 05's idle power, 63% was the always-on part of the clock tree and 24%
 the 228 ungated flops, 96 of them the event counters of the register file
-(run 09). Clock gates for those counters and a smaller always-on tree are
-the next steps.
+(run 09). Those counters and the other control registers of the register
+file, the power map, the detection queue and the SRAM wrappers now have gates
+of their own (section 8). The ratio with these gates has not been measured on
+a layout, and a smaller always-on tree is the other step.
