@@ -629,7 +629,7 @@ gated as listed below.
                                                                                       pending interrupts
    ``write_gate``      ``rsp_map``          write sequence, ``map_valid``             ``abort``, ``restart``, a taken round or a
                                                                                       map write
-   ``port_gate``       ``rsp_map``          power-map SRAM port registers             an SRAM access, or ``power_map_men`` set
+   ``port_gate``       ``rsp_map``          power-map SRAM port registers             an SRAM access, or any of the registers set
    ``ahb_gate``        ``rsp_map``          AHB map read                              a request, its issue or a read in flight
    ``pending_gate``    ``rsp_map``          save-slot flags                           ``abort``, a macro read or a capture
    ``control_gate``    ``rsp_det_queue``    pointers, count, ``det_valid``            a push, an output load or an accepted last

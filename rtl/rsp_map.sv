@@ -227,8 +227,10 @@ module rsp_map #(
     assign ahb_issue       = ahb_pending & ~map_stop & ~write_lower & ~write_upper & ~processing_read;
     assign power_map_bm    = '1;
 
-    // A set power_map_men opens the gate again, so that the port returns to idle
-    assign port_active = write_lower | write_upper | processing_read | ahb_issue | power_map_men;
+    // Every set flag opens the gate again, so that the port returns to idle even from a state that a
+    // scan load leaves behind
+    assign port_active = write_lower | write_upper | processing_read | ahb_issue |
+                         power_map_men | power_map_wen | power_map_ren | port_processing_read | port_ahb_read;
 
     rsp_clock_gate port_gate (
         .clk         (clk),
