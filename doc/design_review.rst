@@ -186,7 +186,7 @@ the layout. The two own checks that fail there gave the findings below.
 | Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
 +=======+==============================================+==========+==========================================+======================================+
 | 11    | The SRAM clock lead is set at the tree stage | medium   | The ECO stage measures the lead again on | ``make check-sram-lead`` on the      |
-|       | on placement parasitics. Once routed, five   |          | the extraction at the slow corner and    | release layout (run 13), and the     |
+|       | on placement parasitics. Once routed, five   |          | the extraction at the slow corner and    | release layout (run 14), and the     |
 |       | SRAMs led their first capture register by    |          | takes delay cells off the leaf of each   | ECO record, which lists the lead of  |
 |       | less than the 0.40 ns floor (``power_map``   |          | SRAM that falls short of 0.5 ns          | every SRAM.                          |
 |       | 0.117 ns), so the read margin of section 6   |          | (section 8).                             |                                      |
@@ -208,4 +208,44 @@ the layout. The two own checks that fail there gave the findings below.
 |       | overflowed global routing), and the power    |          |                                          |                                      |
 |       | map's four (256) and its multiplexer cannot  |          |                                          |                                      |
 |       | meet the target at all.                      |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+5 Review of the Control-Register Clock Gates
+============================================
+
+The clock gates that commit 527efac put in front of the always-on control
+registers (specification section 8) were reviewed before the change went
+into a layout. The reviewer had only the specification and the change. The
+cases worked by hand were each hold edge at raise and release with an event,
+a processing read, an AHB map read or a queue push on it, BIST entry under a
+freeze and while processing runs, BIST exit and the result flops of the SRAM
+wrappers, scan shift and capture, every reset, and the crossings. The RTL
+before and after the change was then compared cycle by cycle in simulation:
+each changed module with random inputs (nine runs of 200,000 cycles) and the
+whole block at two lanes (three runs of about 330,000 cycles, one with
+``test_mode`` at 1), with no mismatch. A bounded proof of ``rsp_map`` was
+not counted, because its harness gave counterexamples in logic that is the
+same in both versions. No serious or medium fault was found, and the two
+minor findings are listed below.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
++=======+==============================================+==========+==========================================+======================================+
+| 13    | ``port_gate`` opened only on                 | minor    | The gate opens on every flag of its      | ``tests/formal/gates.sh rsp_map``    |
+|       | ``power_map_men``. With ``power_map_ren``    |          | group (commit 83db7fa).                  | proves the fixed module equal to the |
+|       | and ``port_ahb_read`` set and                |          |                                          | ungated one from reset. The state    |
+|       | ``power_map_men`` clear, which no state      |          |                                          | of the failing case lies outside     |
+|       | reached from reset gives but a scan load     |          |                                          | what the proof and the bench reach,  |
+|       | can, the flags stayed set and                |          |                                          | so no test covers the fix itself.    |
+|       | ``map_rd_done`` held at 1 from the next edge |          |                                          |                                      |
+|       | on, where the ungated flops cleared at once. |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 14    | Several enables are new paths to a gate      | minor    | None needed in the RTL. The enables of   | ``signoff`` slack (clock-gating      |
+|       | clock pin: ``det_ready`` into                |          | ``control_gate``, ``count_gate``,        | checks) and clocks on run 15.        |
+|       | ``control_gate``, six events into            |          | ``port_gate`` and ``status_gate`` and    |                                      |
+|       | ``count_gate``, ``processing_read`` and      |          | the arrival of ``det_valid`` are read in |                                      |
+|       | ``ahb_issue`` into ``port_gate``, and the    |          | the layout's timing.                     |                                      |
+|       | held ``hclk`` address and data into          |          |                                          |                                      |
+|       | ``status_gate``. ``det_valid``, a port       |          |                                          |                                      |
+|       | register, now lies behind ``control_gate``.  |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

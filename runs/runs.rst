@@ -28,5 +28,7 @@ area. A dash marks a figure that the stage does not give.
    11   Clean build of 409c0f6       GDS          +0.071   0.000    0.006    0         \-     \-
    12   Release 1.0, cc97162         GDS          +0.065   0.000    0.083    0         \-     1,227,400
    13   Gates at root, light branch  clock tree   -1.212   \-       \-       \-        \-     \-
+   14   Release 1.1, 5608bf6         GDS          +0.062   0.000    0.083    0         0      1,224,043
+   15   Control-register gates       GDS          +0.023   0.000    0.064    0         \-     1,217,564
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
