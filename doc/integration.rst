@@ -14,8 +14,8 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``hclk`` at 48 MHz, and eight
 single-port SRAMs inside. Ports, registers and stream formats are given in
 Bittern-RSP Interface, and the design in Bittern-RSP Specification.
 
-The measured figures in this datasheet come from run 12, the sign-off run
-of release 1.0 (section 11).
+The measured figures in this datasheet come from run 14, the sign-off run
+of release 1.1 (section 11).
 
 2 Outline and Pins
 ==================
@@ -28,15 +28,15 @@ RTL freeze. It follows from 54% utilization of the core less the keep-out,
 an aspect ratio of 1.4:1 and a core inset of 15 um. The origin is the
 south-west corner, and the positions below are measured from it.
 
-The picture below shows the routed block of run 12 with its macros, the
+The picture below shows the routed block of run 14 with its macros, the
 edge of each macro that carries its signal pins, the keep-out and the four
 port rows.
 
-.. figure:: ../runs/12_macros.png
+.. figure:: ../runs/14_macros.png
    :width: 600
    :alt: rsp outline with eight named SRAMs, their pin edges, the PVT keep-out and the port rows
 
-   Run 12: SRAM pin edges in orange, signal ports as ticks with their count
+   Run 14: SRAM pin edges in orange, signal ports as ticks with their count
    per edge. Drawn by scripts/macro_picture.py from the routed DEF.
 
 2.2 Pins
@@ -46,7 +46,7 @@ Signal pins lie on the die edge. North and south pins are on Metal2 and
 their position is x, and west and east pins are on Metal3 and their
 position is y. Bus bits run in ascending order at the pitch given, except
 that ``scan_in`` and ``scan_out`` alternate, so each has twice the pitch.
-The table below is generated from the routed DEF of run 12 by
+The table below is generated from the routed DEF of run 14 by
 ``python3 scripts/pin_table.py DEF --update doc/integration.rst``.
 
 .. begin generated pins
@@ -105,12 +105,12 @@ the block's TopMetal1 straps cross it at x = 898.36 (VDD), 936.16 (VSS),
 keep-out and routes to it on TopMetal2.
 
 The monitor must sense the hot spot of the block. Under the testbench's
-workload activity at the typical corner, the power of run 12 was summed in
+workload activity at the typical corner, the power of run 14 was summed in
 150 um windows on a grid of which the keep-out is one window. The figures are
 given below.
 
 =====================================  ==================================
-Figure                                 Run 12
+Figure                                 Run 14
 =====================================  ==================================
 hottest window, centre                 (940, 857) um
 hottest window, power density          36.1 mW/mm2
@@ -129,7 +129,7 @@ This is a map of instance power, not a thermal simulation.
 
 The block's VDD and VSS pins are its TopMetal1 straps, which run north to
 south over the full height of the die. The table below is generated from the
-routed DEF of run 12 by the same command as the pin table. Positions are
+routed DEF of run 14 by the same command as the pin table. Positions are
 those of the strap centres from the west edge.
 
 .. begin generated straps
@@ -165,14 +165,14 @@ from the routed straps. A grid at another pitch or phase moves the feed
 points, and the drop must then be checked again.
 
 The block's share of the chip's drop budget is 2.5% of the supply on each
-rail. The measured static drop of run 12 at 1.20 V, with sign-off's workload
-power of 17.8 mW, is given below.
+rail. The measured static drop of run 14 at 1.20 V, with sign-off's workload
+power of 17.7 mW, is given below.
 
 ======  =================  ===========  ======
 Rail    Worst drop (mV)    Share (%)    Limit
 ======  =================  ===========  ======
 VDD     0.43               0.04         2.5%
-VSS     0.47               0.04         2.5%
+VSS     0.46               0.04         2.5%
 ======  =================  ===========  ======
 
 Each crossing is an ideal source in this analysis, so the drop in the
@@ -182,17 +182,17 @@ by the chip's own budget.
 4.3 Power
 ---------
 
-The power at the typical corner (1.20 V, 25 C) of run 12's final netlist and
+The power at the typical corner (1.20 V, 25 C) of run 14's final netlist and
 parasitics, with the testbench's workload and idle activity, is given below.
 
 ===============  ====================  ===========
 Activity         Standard cells (mW)   SRAMs (mW)
 ===============  ====================  ===========
-workload         23.23                 3.85
-idle             4.47                  0.34
+workload         23.17                 3.85
+idle             4.43                  0.34
 ===============  ====================  ===========
 
-The idle figure is 19.2% of the workload figure for the standard cells,
+The idle figure is 19.1% of the workload figure for the standard cells,
 against a limit of 15% (section 11).
 
 5 Clocks
@@ -203,7 +203,7 @@ edge. The paths between them pass the bus bridge and are bounded to one
 ``clk`` period (8.5106 ns), and the chip needs no phase relation between
 them.
 
-The insertion delay of run 12 in the ``func`` mode, as the clock arrival at
+The insertion delay of run 14 in the ``func`` mode, as the clock arrival at
 the flops in sign-off's timing reports, is given below. Skew is the spread
 from the earliest to the latest flop. ``clk`` drives 10,316 flops and
 ``hclk`` 93. The SRAM clock pins hang on an early branch of their own
@@ -212,9 +212,9 @@ from the earliest to the latest flop. ``clk`` drives 10,316 flops and
 =======  ===============  ================  =================  ===============  ========
 Clock    Corner           Earliest (ns)     Mean (ns)          Latest (ns)      Skew (ns)
 =======  ===============  ================  =================  ===============  ========
-clk      slow_1p08V_125C  2.498             3.703              4.350            1.852
-clk      typ_1p20V_25C    1.527             2.270              2.663            1.136
-clk      fast_1p32V_m40C  0.994             1.477              1.733            0.738
+clk      slow_1p08V_125C  2.498             3.703              4.346            1.848
+clk      typ_1p20V_25C    1.527             2.270              2.656            1.129
+clk      fast_1p32V_m40C  0.994             1.477              1.728            0.734
 hclk     slow_1p08V_125C  0.449             0.615              0.956            0.507
 hclk     typ_1p20V_25C    0.279             0.382              0.597            0.319
 hclk     fast_1p32V_m40C  0.185             0.254              0.396            0.211
@@ -223,7 +223,7 @@ hclk     fast_1p32V_m40C  0.185             0.254              0.396            
 The tree is built without latency balancing, so the gated subtrees clock
 later than the ungated registers, and the registers on port paths are
 brought near their mean by delay cells. Their spread from the mean is
-0.258 ns at slow, 0.159 ns at typical and 0.101 ns at fast for ``clk`` (limit
+0.257 ns at slow, 0.158 ns at typical and 0.100 ns at fast for ``clk`` (limit
 0.5 ns), and 0.342, 0.215 and 0.143 ns for ``hclk`` (limit 0.625 ns). The
 port budgets of section 6 count from these mean arrivals. The Liberty views
 of section 10 hold the arcs at the ports, with the insertion delay inside
@@ -289,12 +289,12 @@ ready, at most 7 ``hclk`` periods after the release.
 8.1 Scan
 --------
 
-The netlist of run 12 has 18 chains, 17 in ``clk`` of at most 607 flops
-and one in ``hclk`` of 93, with 10,409 flops on the chains. Both clocks shift at 20 MHz,
-so the longest chain loads in 30.4 us. ``test_mode`` is held at 1 throughout
-scan, which bypasses the reset synchronizers so that ``rst_n`` acts
-directly. ``scan_en`` is 1 during shift, which also opens every clock gate,
-and 0 during capture. Both are 0 in normal operation.
+The netlist of run 14 has 18 chains, 17 in ``clk`` of at most 607 flops
+and one in ``hclk`` of 93, with 10,409 flops on the chains. Both clocks
+shift at 20 MHz, so the longest chain loads in 30.4 us. ``test_mode`` is
+held at 1 throughout scan, which bypasses the reset synchronizers so that
+``rst_n`` acts directly. ``scan_en`` is 1 during shift, which also opens
+every clock gate, and 0 during capture. Both are 0 in normal operation.
 
 8.2 SRAM BIST
 -------------
@@ -390,26 +390,28 @@ are listed in the LEF's header and in rsp.keepout.txt.
 11 Runs Behind These Figures
 ============================
 
-Run 12 is the sign-off run of release 1.0 (runs/12_release.rst). Its
-layout was built from a clean checkout through routing, then the ECO stage
-and finishing, and ``signoff run`` with all its checks, the project's own
-checks, the views and the model check ran on it. The timing, clock arrival,
-IR and power figures of this datasheet come from the sign-off reports of
-that run, the hot spot, idle power and scan figures from the own checks, and
-the pin table, strap table and picture from its routed DEF.
+Run 14 is the sign-off run of release 1.1 (runs/14_release.rst). Its
+layout was built from a clean clone of 5608bf6 through routing, the ECO
+stage and finishing, and ``signoff run`` with all its checks, the project's
+own checks, the views and the model check ran on it. The timing, clock
+arrival, IR and power figures of this datasheet come from the sign-off
+reports of that run, the hot spot, idle power and scan figures from the own
+checks, and the pin table, strap table and picture from its routed DEF.
 
-Three targets of the block miss on this layout:
+Up to the ECO stage the layout is that of release 1.0. The ECO of release
+1.1 retunes the clock leaves of the SRAMs, and the SRAM clock pins now lead
+their first capture register by 0.451 to 0.655 ns against at least 0.40 ns,
+a target that release 1.0 missed.
 
-* idle standard-cell power is 19.2% of the workload power against 15%
-* the SRAM clock pins lead their first capture register by 0.117 to
-  0.570 ns against at least 0.40 ns, although every SRAM read path meets
-  setup
+Two targets of the block miss on this layout:
+
+* idle standard-cell power is 19.1% of the workload power against 15%
 * no ``A_DOUT`` capture flop lies within 30 um of its pin (worst 322.7 um)
 
 The timing models are nominal. Under the 5% on-chip variation derates of
 sign-off, flat timing at the ports is worse than the models by up to
-0.304 ns of setup and 0.252 ns of hold at the slow corner, and 0.124 and
-0.096 ns at the fast corner, so the chip must time the block's ports with
+0.303 ns of setup and 0.252 ns of hold at the slow corner, and 0.124 and
+0.095 ns at the fast corner, so the chip must time the block's ports with
 its own derates on the model arcs or keep that margin.
 
 DRC density was not checked, and no ATPG was run, so scan fault coverage is
