@@ -32,12 +32,13 @@ The picture below shows the routed block of run 14 with its macros, the
 edge of each macro that carries its signal pins, the keep-out and the four
 port rows.
 
-.. figure:: ../runs/14_macros.png
+.. figure:: ../runs/12_macros.png
    :width: 600
    :alt: rsp outline with eight named SRAMs, their pin edges, the PVT keep-out and the port rows
 
-   Run 14: SRAM pin edges in orange, signal ports as ticks with their count
-   per edge. Drawn by scripts/macro_picture.py from the routed DEF.
+   Run 14 (the same picture as run 12): SRAM pin edges in orange, signal
+   ports as ticks with their count per edge. Drawn by scripts/macro_picture.py
+   from the routed DEF.
 
 2.2 Pins
 --------
