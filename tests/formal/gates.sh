@@ -5,7 +5,7 @@
 #
 # gates.sh [--base REV] [--gate FILE] [--work WORK] [--timeout SECONDS] [MODULE]...
 #
-# Proves each MODULE (default: every module with a miter here) sequentially equivalent to its ungated
+# Proves each MODULE (default: every gated module) sequentially equivalent to its ungated
 # version at REV. --gate proves FILE in place of rtl/MODULE.sv. Any result other than a proof is a FAIL.
 
 set -u
@@ -45,10 +45,7 @@ mkdir -p "$work"
 work=$(realpath "$work")
 
 if [ ${#modules[@]} -eq 0 ]; then
-    for miter in "$formal"/*_miter.sv; do
-        name=$(basename "$miter" _miter.sv)
-        modules+=("$name")
-    done
+    modules=(rsp_regs rsp_map rsp_det_queue rsp_sram_512x64 rsp_sram_256x48 rsp_sram_64x64)
 fi
 if [ -n "$gate_file" ] && [ ${#modules[@]} -ne 1 ]; then
     echo "FAIL gates: --gate needs exactly one module"
@@ -71,6 +68,24 @@ parameters() {
     esac
 }
 
+# The SRAM wrappers share one miter, sized and named here
+miter_options() {
+    case $1 in
+        rsp_sram_512x64) echo -n "-G ADDR=9 -G WIDTH=64" ;;
+        rsp_sram_256x48) echo -n "-G ADDR=8 -G WIDTH=48" ;;
+        rsp_sram_64x64)  echo -n "-G ADDR=6 -G WIDTH=64" ;;
+        *) return 0 ;;
+    esac
+    echo " -D RSP_SRAM=$1 -D RSP_SRAM_GOLD=${1}_gold"
+}
+
+miter_name() {
+    case $1 in
+        rsp_sram_*) echo rsp_sram_miter ;;
+        *) echo "${1}_miter" ;;
+    esac
+}
+
 # The SRAM wrappers take empty macros, whose read data the miter drives
 models() {
     case $1 in
@@ -87,7 +102,9 @@ prove() {
     rm -rf "$folder"
     mkdir -p "$folder"
 
-    local miter=$formal/${module}_miter.sv
+    local top
+    top=$(miter_name "$module")
+    local miter=$formal/$top.sv
     if [ ! -f "$miter" ]; then
         echo "FAIL gates $name: no miter $miter"
         return 1
@@ -104,14 +121,15 @@ prove() {
     fi
     cp "$gate" "$folder/gate.sv"
 
-    local sources=(gold.sv gate.sv rsp_clock_gate.sv cell_models.v $(models "$module") "${module}_miter.sv")
+    local sources=(gold.sv gate.sv rsp_clock_gate.sv cell_models.v $(models "$module") "$top.sv")
     local file
     cp "$root/rtl/rsp_clock_gate.sv" "$root/scripts/cell_models.v" "$miter" "$folder/"
     for file in $(models "$module"); do
         cp "$formal/$file" "$folder/"
     done
-    local override=
-    [ "$parameter" = "-" ] || override="-G $parameter"
+    local override
+    override=$(miter_options "$module")
+    [ "$parameter" = "-" ] || override="$override -G $parameter"
     {
         echo "[options]"
         echo "mode prove"
@@ -122,8 +140,8 @@ prove() {
         echo "abc pdr"
         echo
         echo "[script]"
-        echo "read_slang --top ${module}_miter $override ${sources[*]}"
-        echo "prep -top ${module}_miter"
+        echo "read_slang --top $top $override ${sources[*]}"
+        echo "prep -top $top"
         echo
         echo "[files]"
         for file in "${sources[@]}"; do
