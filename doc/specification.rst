@@ -675,7 +675,12 @@ pins by query, so they follow any change of the netlist.
    up its subtree where that net has fewer than 8 loads, and every port
    register below a floor gets delay cells at its clock pin. The floor is
    the lowest at which the mean of the raised arrivals lies within 0.4 ns
-   of both the floor and the latest register.
+   of both the floor and the latest register. Routing spreads the
+   arrivals again (0.567 ns at slow on run 15, where the detection-queue
+   entries sped up behind their own gate), so the ECO stage measures them
+   on its extraction at the slow corner and gives every port register that
+   leads the mean by more than 0.4 ns a buffer at its clock pin, or a
+   delay cell where it leads by more than 0.65 ns, until none does.
 
 The test enable (``SCE``) of every clock gate is driven by ``scan_en``. The
 gates are open during shift and follow their functional enables during

@@ -155,6 +155,10 @@ export RSP_ECO_CLOCK_SLEW  = 0.170
 export RSP_ECO_SRAM_LEAD   = 0.55
 export RSP_ECO_SRAM_LEAD_TOLERANCE = 0.05
 
+# Port registers of clk that lead their mean by more than this at the slow corner get delay
+# cells at their clock pins. The limit is 0.5 ns, and 0.1 ns is left for the rerouting.
+export RSP_ECO_PORT_SKEW   = 0.40
+
 # Extraction scale at each corner, the max and min RC of sign-off
 export RSP_ECO_RC_SLOW     = 1.12
 export RSP_ECO_RC_FAST     = 0.88

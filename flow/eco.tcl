@@ -273,6 +273,108 @@ dict for {name lead} [sram_leads before] {
 }
 puts "eco: SRAM leaf delay cells bypassed: $bypassed, swapped: $swapped"
 
+# Port register deskew
+# The tree stage brings the port registers of clk within RSP_PORT_SKEW of their mean on
+# placement parasitics, and routing spreads them again (0.567 ns at slow on the first layout of
+# the gated RTL, whose detection-queue entries sped up behind their own gate). Each register
+# that leads the mean by more than RSP_ECO_PORT_SKEW on the extraction gets delay cells at its
+# clock pin. The tree stage's procedures are read from clock_branches.tcl without its steps.
+set handle [open $::env(RSP_FLOW)/clock_branches.tcl]
+set command ""
+foreach line [split [read $handle] \n] {
+    append command $line \n
+    if {[info complete $command]} {
+        if {[regexp {^proc } $command]} {
+            eval $command
+        }
+        set command ""
+    }
+}
+close $handle
+
+set inputs  {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(cir_|det_ready|bist_start|scan_in)} [$bterm getName]]} {
+        lappend inputs [$bterm getNet]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        lappend outputs [$bterm getNet]
+    }
+}
+set clk_registers [dict create]
+foreach cell [all_registers -clock clk -cells] {
+    dict set clk_registers [get_full_name $cell] 1
+}
+set port_pins [dict create]
+foreach register [concat [rsp_registers $inputs forward] [rsp_registers $outputs backward]] {
+    if {[$register findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set pin [get_pins "[$register getName]/CLK"]
+    if {[dict exists $clk_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        dict set port_pins [get_full_name $pin] $pin
+    }
+}
+
+proc port_spread {pins label} {
+    set slow [lmap pin $pins {rsp_arrival $pin}]
+    set fast [lmap pin $pins {get_property $pin arrival_min_rise}]
+    set figures [dict create]
+    foreach {corner values} [list slow $slow fast $fast] {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        dict set figures $corner [expr {max($mean - $low, $high - $mean)}]
+        puts [format "eco: port registers of clk %-6s %s: %d, mean %.3f ns, from %.3f to %.3f ns" \
+            $label $corner [llength $values] $mean $low $high]
+    }
+    return $figures
+}
+
+set port_target $::env(RSP_ECO_PORT_SKEW)
+set port_before [port_spread [dict values $port_pins] before]
+set deskewed 0
+for {set round 0} {$round < 8} {incr round} {
+    set values [lmap pin [dict values $port_pins] {rsp_arrival $pin}]
+    set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set moved  0
+    dict for {name pin} $port_pins {
+        set deficit [expr {$mean - $port_target - [rsp_arrival $pin]}]
+        if {$deficit <= 0} {
+            continue
+        }
+        incr deskewed
+        incr moved
+        set iterm  [sta::sta_to_db_pin $pin]
+        set net    [$iterm getNet]
+        set box    [$iterm getBBox]
+        set master [expr {$deficit > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdeskew_$deskewed]
+        $buffer setLocation [expr {[$box xMin] + 3000}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set local [odb::dbNet_create $block clknet_deskew_$deskewed]
+        $local setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $local
+        $iterm connect $local
+        puts [format "eco: %s clocks %.3f ns ahead of the port register mean, gets %s" $name \
+            [expr {$deficit + $port_target}] $master]
+    }
+    if {$moved == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before_$corner.spef
+    }
+}
+port_spread [dict values $port_pins] estimate
+puts "eco: port register delay cells added: $deskewed"
+
 # Clock pins with slow edges
 # The port deskew moves late registers up a level of their subtree, onto a net that also
 # feeds leaf buffers, and there a register's clock pin can see more than the 150 ps that
@@ -445,6 +547,7 @@ if {$changed} {
 }
 set after [timing_figures]
 set leads_after [sram_leads after]
+set port_after [port_spread [dict values $port_pins] after]
 report_checks -path_delay max -group_path_count 1 -format end
 
 # The finishing stage reads 5_route.odb
@@ -491,6 +594,11 @@ puts $record [format "%-28s %12d" "antenna nets" $antenna_nets]
 puts $record [format "%-28s %12d" "route violations" $violations]
 puts $record [format "%-28s %12d" "SRAM leaf cells bypassed" $bypassed]
 puts $record [format "%-28s %12d" "SRAM leaf cells swapped" $swapped]
+puts $record [format "%-28s %12d" "port delay cells added" $deskewed]
+foreach corner {slow fast} {
+    puts $record [format "%-28s %12.3f %12.3f" "port skew clk $corner (ns)" \
+        [dict get $port_before $corner] [dict get $port_after $corner]]
+}
 dict for {name lead} $leads_after {
     puts $record [format "%-28s %12.3f" "SRAM lead [file dirname $name] (ns)" $lead]
 }
