@@ -67,7 +67,7 @@
       "+test=idle",
       "+test=backpressure",
       "+test=freeze_map",
-      "+test=ahb",
+      "+test=ahb,hold_counters,reset_counters",
       "+test=resets",
       "+test=framing",
       "+test=overrun",

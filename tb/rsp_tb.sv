@@ -515,6 +515,7 @@ module rsp_tb;
     bit [79:0]   frame_seen         = '0;
     bit          frame_repeat       = 0;
     int          frame_errors_seen  = 0;
+    int          tag_drops_seen     = 0;
     int          triggers           = 0;
     int          triggers_dropped   = 0;
     bit          update_running     = 0;
@@ -527,7 +528,10 @@ module rsp_tb;
 
     function automatic void note_sample(logic [1:0] antenna, logic [4:0] bin, realtime now);
         samples_accepted++;
-        if (bin > 19) return;
+        if (bin > 19) begin
+            tag_drops_seen++;
+            return;
+        end
         if (!aligned) begin
             if (antenna == 3 && bin == 19) aligned = 1;
             return;
@@ -1592,12 +1596,399 @@ module rsp_tb;
     endtask
 
     // ========================================================================
+    // Counters across holds, BIST and resets
+    // ========================================================================
+
+    // Closing records and BIST aborts that the counter tests expect since the last core reset
+    int          closing_expected = 0;
+    int          aborts_expected  = 0;
+    bit          stream_stop      = 0;
+
+    // A register field by name, so that a failure says which one and where. A read ends on an
+    // hclk edge, which may fall on a rising clk edge, so the task returns on a falling clk edge,
+    // where the stream tasks drive their samples.
+    task automatic field_expect(string where, string name, logic [12:0] address, logic [31:0] expected,
+                                logic [31:0] mask = '1);
+        logic [31:0] data;
+        reg_read(address, data);
+        if ((data & mask) !== (expected & mask)) begin
+            fail($sformatf("%s: %s reads %h, expected %h under mask %h", where, name, data, expected, mask));
+        end
+        @(negedge clk);
+    endtask
+
+    task automatic counter_write(logic [12:0] address, logic [31:0] data);
+        reg_write(address, data);
+        @(negedge clk);
+    endtask
+
+    // FRAME_COUNT, the six counters of the register file and the BIST abort count, against the
+    // events that the bench caused. A count of -1 is not predicted and left out.
+    task automatic counters_expect(string where, int clamps = 0, bit frames_known = 1);
+        if (frames_known) field_expect(where, "FRAME_COUNT", REG_FRAME_COUNT, frames);
+        field_expect(where, "UPDATE_COUNT", REG_UPDATE_COUNT, closing_expected);
+        field_expect(where, "TAG_DROP_COUNT", REG_TAG_DROP, tag_drops_seen);
+        field_expect(where, "FRAME_ERROR_COUNT", REG_FRAME_ERROR, frame_errors_seen);
+        if (clamps >= 0) field_expect(where, "PIVOT_CLAMP_COUNT", REG_PIVOT_CLAMP, clamps);
+        field_expect(where, "TRIGGER_DROP_COUNT", REG_TRIGGER_DROP, triggers_dropped);
+        field_expect(where, "BIST_STATUS aborts", REG_BIST_STATUS, aborts_expected << 16, 32'hFFFF_0000);
+    endtask
+
+    // STATUS under a mask, CLEARING aside unless asked for, and IRQ_STATUS whole
+    task automatic status_expect(string where, logic [31:0] status, logic [2:0] irq_status,
+                                 logic [31:0] mask = 32'h0FFF);
+        field_expect(where, "STATUS", REG_STATUS, status, mask);
+        field_expect(where, "IRQ_STATUS", REG_IRQ_STATUS, {29'd0, irq_status});
+    endtask
+
+    // irq follows a change of IRQ_STATUS or IRQ_ENABLE within 4 hclk periods
+    task automatic irq_expect(string where, logic level);
+        repeat (5) @(negedge hclk);
+        if (irq !== level) fail($sformatf("%s: irq is %b, expected %b", where, irq, level));
+        @(negedge clk);
+    endtask
+
+    function automatic void clear_event_models();
+        tag_drops_seen    = 0;
+        frame_errors_seen = 0;
+        triggers          = 0;
+        triggers_dropped  = 0;
+        closing_expected  = 0;
+        aborts_expected   = 0;
+    endfunction
+
+    // Both resets, then ingest enabled, with no case loaded: any detection word is extra
+    task automatic counter_test_start();
+        fault_macro     = -1;
+        ready_mode      = READY_ALWAYS;
+        feed_stop       = 0;
+        stream_stop     = 0;
+        expected_words   = 0;
+        detection_index  = 0;
+        words_received   = 0;
+        closing_received = 0;
+        aborts_received  = 0;
+        reset_both();
+        clear_event_models();
+        repeat (20) @(negedge clk);
+        counter_write(REG_CTRL, 32'h1);
+    endtask
+
+    // A tag above 19 is counted as a tag drop and does nothing else. A lone (3, 19) aligns, or
+    // ends a frame that lacks its other samples, which is a frame error.
+    task automatic offer_tag_drop();
+        offer_sample(2'($urandom), 5'($urandom_range(20, 31)), $urandom);
+    endtask
+
+    task automatic offer_frame_end();
+        offer_sample(2'd3, 5'd19, $urandom);
+    endtask
+
+    // A complete frame of zero samples, in order
+    task automatic offer_zero_frame();
+        for (int i = 0; i < 80; i++) offer_sample(2'(i % 4), 5'(i / 4), 32'd0);
+    endtask
+
+    // Samples back to back, each one an event, one accepted every second clk edge until stream_stop
+    task automatic event_stream(int phase);
+        @(negedge clk);
+        for (int i = phase; !stream_stop; i++) begin
+            if (i % 2) offer_frame_end();
+            else offer_tag_drop();
+        end
+    endtask
+
+    // One freeze raised and released while the stream puts an event on every second clk edge.
+    // The passes shift the CTRL write against the stream, so that across them events land on the
+    // edges before, at and after the write, the hold request and its replicas, at both parities.
+    // With an update running every lone (3, 19) is also a dropped trigger.
+    task automatic hold_pass(int pass, bit update_first);
+        string where;
+        string kind;
+        kind = update_first ? "update running" : "no update";
+        counter_test_start();
+        offer_frame_end();
+        if (update_first) begin
+            while (frames < 64) offer_frame_end();
+            repeat (4) @(negedge clk);
+            field_expect($sformatf("hold pass %0d (%s), before the freeze", pass, kind),
+                         "STATUS.UPDATE_BUSY", REG_STATUS, 32'h100, 32'h100);
+        end
+        idle_cycles(pass % 2);
+
+        where = $sformatf("hold pass %0d (%s), events around the freeze raise", pass, kind);
+        stream_stop = 0;
+        fork
+            event_stream(pass);
+            begin
+                repeat (pass) @(negedge clk);
+                set_freeze(1);
+                repeat (4) @(negedge clk);
+                stream_stop = 1;
+            end
+        join
+        if (!update_first && frames >= 63) fail($sformatf("%s: frame 63 reached before the hold", where));
+        counters_expect(where, update_first ? -1 : 0);
+        if (update_first) status_expect(where, 32'h91B, 3'b100, 32'h1FFB);
+        else status_expect(where, 32'h811, 3'b100, 32'h1FFF);
+
+        // Held with no update: the trigger of frame 63 stays pending and the later ones are dropped
+        if (!update_first) begin
+            where = $sformatf("hold pass %0d (%s), trigger pending in the hold", pass, kind);
+            while (frames < 66) offer_frame_end();
+            repeat (4) @(negedge clk);
+            counters_expect(where, 0);
+            status_expect(where, 32'h819, 3'b100, 32'h1FFF);
+        end
+
+        where = $sformatf("hold pass %0d (%s), events around the freeze release", pass, kind);
+        stream_stop = 0;
+        fork
+            event_stream(pass + 1);
+            begin
+                repeat (pass) @(negedge clk);
+                set_freeze(0);
+                repeat (40) @(negedge clk);
+                stream_stop = 1;
+            end
+        join
+        counters_expect(where, -1);
+        status_expect(where, 32'h91B, 3'b100, 32'h1FFB);
+    endtask
+
+    task automatic run_hold_counters();
+        for (int pass = 0; pass < 6; pass++) begin
+            hold_pass(pass, 0);
+            hold_pass(pass, 1);
+        end
+    endtask
+
+    // BIST with its status during and after. The entry of a BIST that aborts an update pushes the
+    // closing record that the caller put in detections. A tag drop offered once bist_done rises
+    // is taken on the first edge after the clear that follows BIST, and counted.
+    task automatic counted_bist(string where, logic [7:0] expected_fail, bit aborts_update,
+                                logic [4:0] sticky, logic [2:0] irq_status, int clamps = 0);
+        longint start;
+        longint done_cycle;
+        int      drops_before;
+        if (aborts_update) begin
+            closing_expected++;
+            aborts_expected++;
+        end
+        bist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_start = 1'b0;
+        start = cycle;
+        while (cir_ready !== 1'b0 && cycle - start <= 8) @(negedge clk);
+        if (cir_ready !== 1'b0) fail($sformatf("%s: cir_ready still high after bist_start", where));
+        while (words_received < expected_words && cycle - start <= 2000) @(negedge clk);
+        if (words_received < expected_words) fail($sformatf("%s: no aborted closing record", where));
+        repeat (50) @(negedge clk);
+
+        status_expect({where, ", during BIST"}, {21'd0, 3'b100, 3'd0, sticky}, irq_status, 32'h071F);
+        field_expect({where, ", during BIST"}, "BIST_STATUS", REG_BIST_STATUS, {16'(aborts_expected), 16'h0200},
+                     32'hFFFF_0300);
+        counters_expect({where, ", during BIST"}, clamps, 0);
+
+        while (bist_done !== 1'b1) begin
+            @(negedge clk);
+            if (cycle - start > 200_000) begin
+                fail($sformatf("%s: bist_done never rose", where));
+                finish_run();
+            end
+        end
+        done_cycle = cycle;
+        if (bist_fail !== expected_fail) fail($sformatf("%s: bist_fail %b, expected %b", where, bist_fail, expected_fail));
+        aligned        = 0;
+        frames         = 0;
+        frame_seen     = '0;
+        frame_repeat   = 0;
+        update_running = 0;
+        bist_seen      = 1;
+        abandon_update();
+
+        drops_before = tag_drops_seen;
+        offer_tag_drop();
+        if (tag_drops_seen != drops_before + 1) fail($sformatf("%s: the tag drop after BIST was not taken", where));
+        if (cycle - done_cycle < 80) begin
+            fail($sformatf("%s: sample taken %0d cycles after bist_done, inside the background clear", where,
+                           cycle - done_cycle));
+        end
+        field_expect({where, ", after BIST"}, "BIST_STATUS", REG_BIST_STATUS,
+                     {16'(aborts_expected), 6'd0, 1'b0, 1'b1, expected_fail});
+        if (bist_done !== 1'b1) fail($sformatf("%s: bist_done fell before the next start", where));
+    endtask
+
+    // The counters before and after each reset, with events on the first edges that can take one
+    task automatic run_reset_counters();
+        string   where;
+        logic [31:0] clamps;
+        realtime asserted;
+        int      edges;
+        int      enabled;
+        int      drops_before;
+
+        // Both resets, after whatever the run did before: every count at zero
+        where = "after both resets";
+        counter_test_start();
+        counters_expect(where);
+        status_expect(where, 32'h0, 3'b000, 32'h0FFF);
+        field_expect(where, "BIST_STATUS", REG_BIST_STATUS, 32'h0);
+
+        // Every counter away from zero. An all-zero window with zero loading clamps the first
+        // pivot of the first cell. Three frame ends after the start are dropped triggers that
+        // overrun the update, which BIST then aborts; its window was good.
+        where = "counters set";
+        counter_write(REG_LOADING, 32'h0);
+        counter_write(REG_IRQ_ENABLE, 32'h7);
+        offer_frame_end();
+        repeat (2) offer_tag_drop();
+        repeat (64) offer_zero_frame();
+        clamps = 0;
+        for (int i = 0; i < 400 && clamps == 0; i++) begin
+            repeat (50) @(negedge clk);
+            reg_read(REG_PIVOT_CLAMP, clamps);
+        end
+        @(negedge clk);
+        if (clamps == 0) fail($sformatf("%s: no pivot clamp on an all-zero window with zero loading", where));
+        repeat (3) offer_frame_end();
+        expected_words = 1;
+        detections[0]  = 32'hD000_0000;
+        masks[0]       = '1;
+        counted_bist(where, 8'h00, 1, 5'h1F, 3'b101, -1);
+        reg_read(REG_PIVOT_CLAMP, clamps);
+        @(negedge clk);
+        offer_frame_end();
+        repeat (2) offer_frame_end();
+        counters_expect(where, clamps);
+        status_expect(where, 32'h81F, 3'b101, 32'h1FFF);
+        field_expect(where, "BIST_STATUS", REG_BIST_STATUS, 32'h0001_0100);
+        irq_expect(where, 1'b1);
+
+        // hresetn alone keeps the core and its counts, and events go on through it and on the first
+        // clk edges after its release
+        where = "hresetn alone";
+        stream_stop = 0;
+        fork
+            event_stream(0);
+            begin
+                repeat (3) @(negedge clk);
+                #($urandom_range(0, 8));
+                hresetn = 1'b0;
+                #(FABRIC_RESET_MIN);
+                release_fabric_reset();
+                repeat (6) @(negedge clk);
+                stream_stop = 1;
+            end
+        join
+        irq_expect(where, 1'b1);
+        counters_expect(where, clamps);
+        status_expect(where, 32'h81F, 3'b101, 32'h1FFF);
+        field_expect(where, "BIST_STATUS", REG_BIST_STATUS, 32'h0001_0100);
+        check_settings();
+
+        // The core reset pulse at its minimum length, asynchronous to both clocks, with events up
+        // to it. irq falls within 4 hclk periods. A tag drop held from the release is taken on the
+        // first edge after the clear and counted, and every other count is zero.
+        where = "core reset pulse";
+        stream_stop = 0;
+        fork
+            event_stream(1);
+            begin
+                repeat (5) @(negedge clk);
+                #($urandom_range(0, 8));
+                asserted    = $realtime;
+                stream_stop = 1;
+                feed_stop   = 1;
+                pulse_core_reset(CORE_RESET_MIN);
+            end
+            begin
+                @(negedge rst_n);
+                #(4 * HCLK_PERIOD + 0.1);
+                if (irq !== 1'b0) fail($sformatf("%s: irq still high 4 hclk periods after rst_n fell", where));
+            end
+        join
+        feed_stop = 0;
+        core_reset_state();
+        clear_event_models();
+        fork
+            offer_tag_drop();
+            begin
+                wait_core_ready();
+                counter_write(REG_CTRL, 32'h1);
+            end
+        join
+        repeat (4) @(negedge clk);
+        if (tag_drops_seen != 1) fail($sformatf("%s: the held tag drop was not taken", where));
+        counters_expect(where);
+        status_expect(where, 32'h010, 3'b000, 32'h1FFF);
+        field_expect(where, "BIST_STATUS", REG_BIST_STATUS, 32'h0);
+        if (bist_done !== 1'b0 || bist_fail !== 8'h00) fail($sformatf("%s: bist_done %b bist_fail %b", where, bist_done, bist_fail));
+        check_settings();
+
+        // rst_n held, released at a falling clk edge. CTRL.ENABLE is written during the clear, so
+        // cir_ready rises at the 84th edge and a held tag drop is taken at the 85th.
+        where = "rst_n";
+        offer_frame_end();
+        repeat (3) offer_tag_drop();
+        while (frames < 64) offer_frame_end();
+        repeat (2) offer_frame_end();
+        counter_write(REG_IRQ_ENABLE, 32'h7);
+        irq_expect({where, ", before"}, 1'b1);
+        #($urandom_range(0, 8));
+        rst_n = 1'b0;
+        core_reset_state();
+        #(4 * HCLK_PERIOD + 0.1);
+        if (irq !== 1'b0) fail($sformatf("%s: irq still high 4 hclk periods after rst_n fell", where));
+        #(CORE_RESET_MIN);
+        clear_event_models();
+        @(negedge clk);
+        rst_n   = 1'b1;
+        edges   = 0;
+        enabled = -1;
+        drops_before = tag_drops_seen;
+        fork
+            offer_tag_drop();
+            begin
+                do begin
+                    @(posedge clk);
+                    edges++;
+                    @(negedge clk);
+                end while (tag_drops_seen == drops_before && edges < 4 * READY_EDGES);
+            end
+            begin
+                wait_core_ready();
+                counter_write(REG_CTRL, 32'h1);
+                enabled = edges;
+            end
+        join
+        if (enabled < 0 || enabled >= READY_EDGES - 4) begin
+            fail($sformatf("%s: CTRL.ENABLE written at clk edge %0d, too late to time the release", where, enabled));
+        end else if (edges != READY_EDGES) begin
+            // The sample is noted on the falling edge before the rising edge that takes it
+            fail($sformatf("%s: held tag drop taken at clk edge %0d after the release, expected %0d", where, edges + 1,
+                           READY_EDGES + 1));
+        end
+        offer_frame_end();
+        offer_frame_end();
+        repeat (4) @(negedge clk);
+        counters_expect(where);
+        status_expect(where, 32'h811, 3'b100, 32'h1FFF);
+        field_expect(where, "BIST_STATUS", REG_BIST_STATUS, 32'h0);
+        if (irq !== 1'b0) fail($sformatf("%s: irq high with IRQ_ENABLE back at 0", where));
+        check_settings();
+    endtask
+
+    // ========================================================================
     // Main
     // ========================================================================
+
+    string test_list = "";
 
     initial begin
         real period;
         int  seed;
+        int  first;
 
         rst_n         = 1'b1;
         hresetn       = 1'b1;
@@ -1620,29 +2011,42 @@ module rsp_tb;
         if ($value$plusargs("period_ns=%f", period)) clock_period_ns = period;
         clock_period = clock_period_ns;
         if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-        if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+        if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
         void'($value$plusargs("error_limit=%d", error_limit));
+        first = 0;
 
-        case (test_name)
-            "workload":     run_workload();
-            "idle":         run_idle();
-            "backpressure": run_backpressure();
-            "freeze_map":   run_freeze_map();
-            "ahb":          run_ahb();
-            "resets":       run_resets();
-            "framing":      run_framing();
-            "overrun":      run_overrun();
-            "zero_loading": run_zero_loading();
-            "bist":         run_bist_case();
-            "bist_fault":   run_bist_fault();
-            "settings":     run_settings();
-            default:        fail($sformatf("unknown test %s", test_name));
-        endcase
+        // A run may name several tests, separated by commas, which run in turn
+        for (int i = 0; i <= test_list.len(); i++) begin
+            if (i < test_list.len() && test_list[i] != ",") continue;
+            test_name = test_list.substr(first, i - 1);
+            first     = i + 1;
+            run_test();
+        end
 
         if (macro_rule_errors + hold_errors + map_write_errors > 0) begin
             fail("SRAM monitor errors");
         end
         finish_run();
     end
+
+    task automatic run_test();
+        case (test_name)
+            "workload":       run_workload();
+            "idle":           run_idle();
+            "backpressure":   run_backpressure();
+            "freeze_map":     run_freeze_map();
+            "ahb":            run_ahb();
+            "resets":         run_resets();
+            "framing":        run_framing();
+            "overrun":        run_overrun();
+            "zero_loading":   run_zero_loading();
+            "bist":           run_bist_case();
+            "bist_fault":     run_bist_fault();
+            "settings":       run_settings();
+            "hold_counters":  run_hold_counters();
+            "reset_counters": run_reset_counters();
+            default:          fail($sformatf("unknown test %s", test_name));
+        endcase
+    endtask
 
 endmodule
