@@ -1819,6 +1819,95 @@ module rsp_tb;
         if (bist_done !== 1'b1) fail($sformatf("%s: bist_done fell before the next start", where));
     endtask
 
+    task automatic run_bist_counters();
+        string where;
+        counter_test_start();
+        counter_write(REG_IRQ_ENABLE, 32'h7);
+        offer_frame_end();
+        repeat (3) offer_tag_drop();
+        repeat (10) offer_frame_end();
+
+        // BIST under a freeze with a trigger pending, which BIST clears without an update
+        where = "BIST under a freeze with a trigger pending";
+        set_freeze(1);
+        while (frames < 66) offer_frame_end();
+        repeat (4) @(negedge clk);
+        counters_expect({where, ", before BIST"});
+        status_expect({where, ", before BIST"}, 32'h819, 3'b100, 32'h1FFF);
+        irq_expect({where, ", before BIST"}, 1'b1);
+        counted_bist(where, 8'h00, 0, 5'h19, 3'b100);
+        field_expect({where, ", after BIST (no update may start from the cleared trigger)"}, "STATUS.UPDATE_BUSY",
+                     REG_STATUS, 32'h0, 32'h100);
+        counters_expect({where, ", after BIST"});
+        status_expect({where, ", after BIST"}, 32'h019, 3'b100, 32'h1FFF);
+        irq_expect({where, ", after BIST"}, 1'b1);
+        set_freeze(0);
+        repeat (50) @(negedge clk);
+        status_expect({where, ", after the release"}, 32'h019, 3'b100, 32'h1FFF);
+
+        // BIST under a freeze with a held update, which BIST aborts. Its closing record is pushed
+        // in the hold and carries the overrun of the three frame ends after the start, the bad
+        // window and update number 0. Both resets first keep a fault of the case above to itself.
+        // A stuck power-map cell gives a result that the clean BIST after it must clear.
+        where = "BIST under a freeze with a held update";
+        counter_test_start();
+        counter_write(REG_IRQ_ENABLE, 32'h7);
+        offer_frame_end();
+        repeat (2) offer_tag_drop();
+        while (frames < 64) offer_frame_end();
+        repeat (4) @(negedge clk);
+        field_expect({where, ", before the freeze"}, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h100, 32'h100);
+        repeat (3) offer_frame_end();
+        set_freeze(1);
+        counters_expect({where, ", before BIST"});
+        status_expect({where, ", before BIST"}, 32'h91B, 3'b100, 32'h1FFF);
+        expected_words = 1;
+        detections[0]  = 32'hF000_0000;
+        masks[0]       = '1;
+        fault_macro    = 7;
+        fault_address  = 100;
+        fault_bit      = 9;
+        fault_value    = 1;
+        counted_bist(where, 8'h80, 1, 5'h1B, 3'b101);
+        fault_macro    = -1;
+        counters_expect({where, ", after BIST"});
+        status_expect({where, ", after BIST"}, 32'h01B, 3'b101, 32'h1FFF);
+        irq_expect({where, ", after BIST"}, 1'b1);
+        set_freeze(0);
+        repeat (50) @(negedge clk);
+        status_expect({where, ", after the release"}, 32'h01B, 3'b101, 32'h1FFF);
+        counter_write(REG_STATUS, 32'h1F);
+        counter_write(REG_IRQ_STATUS, 32'h7);
+        status_expect({where, ", flags cleared"}, 32'h0, 3'b000, 32'h1FFF);
+        irq_expect({where, ", flags cleared"}, 1'b0);
+
+        // BIST while processing runs, which aborts the running update, number 1
+        where = "BIST while processing runs";
+        offer_frame_end();
+        while (frames < 64) offer_frame_end();
+        repeat (4) @(negedge clk);
+        status_expect({where, ", before BIST"}, 32'h901, 3'b100, 32'h1FFF);
+        expected_words = 2;
+        detections[1]  = 32'hB000_0001;
+        masks[1]       = '1;
+        counted_bist(where, 8'h00, 1, 5'h01, 3'b101);
+        counters_expect({where, ", after BIST"});
+        status_expect({where, ", after BIST"}, 32'h011, 3'b101, 32'h1FFF);
+
+        // Events after BIST count on from the kept values, FRAME_COUNT from 0
+        where = "events after BIST";
+        offer_frame_end();
+        repeat (2) offer_frame_end();
+        offer_tag_drop();
+        repeat (4) @(negedge clk);
+        counters_expect(where);
+        status_expect(where, 32'h811, 3'b101, 32'h1FFF);
+        field_expect(where, "BIST_STATUS", REG_BIST_STATUS, 32'h0002_0100);
+        if (closing_received != 2 || aborts_received != 2) begin
+            fail($sformatf("%s: %0d closing records, %0d aborted, expected 2 and 2", where, closing_received, aborts_received));
+        end
+    endtask
+
     // The counters before and after each reset, with events on the first edges that can take one
     task automatic run_reset_counters();
         string   where;
@@ -2044,6 +2133,7 @@ module rsp_tb;
             "bist_fault":     run_bist_fault();
             "settings":       run_settings();
             "hold_counters":  run_hold_counters();
+            "bist_counters":  run_bist_counters();
             "reset_counters": run_reset_counters();
             default:          fail($sformatf("unknown test %s", test_name));
         endcase
