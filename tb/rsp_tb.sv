@@ -2068,6 +2068,43 @@ module rsp_tb;
         check_settings();
     endtask
 
+`ifdef RSP_TB_SCAN_STATE
+    // Design review case 13. A scan load can leave the power-map port flags power_map_ren and
+    // port_ahb_read set with power_map_men clear. Both hold one-cycle pulses, so their gate is open
+    // while they are set and they clear on the next clk edge, and map_rd_done pulses at most once.
+    // The case reaches inside the design, which the sign-off bench may not, so it is built only with
+    // +define+RSP_TB_SCAN_STATE and run as +test=scan_state.
+    task automatic run_scan_state();
+        int run;
+        int longest;
+        counter_test_start();
+        repeat (100) @(negedge clk);
+        dut.map.power_map_men = 1'b0;
+        dut.map.power_map_ren = 1'b1;
+        dut.map.port_ahb_read = 1'b1;
+        #0.1;
+        if (dut.map.power_map_men !== 1'b0 || dut.map.power_map_ren !== 1'b1 || dut.map.port_ahb_read !== 1'b1) begin
+            fail("the scan-load state could not be set");
+        end
+        @(negedge clk);
+        if (dut.map.power_map_ren !== 1'b0 || dut.map.port_ahb_read !== 1'b0) begin
+            fail($sformatf("power_map_ren %b and port_ahb_read %b one clk edge after a scan load set them with power_map_men clear, expected 0 and 0",
+                           dut.map.power_map_ren, dut.map.port_ahb_read));
+        end
+        run     = 0;
+        longest = 0;
+        repeat (16) begin
+            run = dut.map.map_rd_done === 1'b1 ? run + 1 : 0;
+            if (run > longest) longest = run;
+            @(negedge clk);
+        end
+        if (longest > 1 || dut.map.map_rd_done !== 1'b0) begin
+            fail($sformatf("map_rd_done held at 1 for %0d clk edges after the scan load, now %b, expected one pulse at most",
+                           longest, dut.map.map_rd_done));
+        end
+    endtask
+`endif
+
     // ========================================================================
     // Main
     // ========================================================================
@@ -2135,6 +2172,9 @@ module rsp_tb;
             "hold_counters":  run_hold_counters();
             "bist_counters":  run_bist_counters();
             "reset_counters": run_reset_counters();
+`ifdef RSP_TB_SCAN_STATE
+            "scan_state":     run_scan_state();
+`endif
             default:          fail($sformatf("unknown test %s", test_name));
         endcase
     endtask
