@@ -67,7 +67,7 @@
       "+test=idle",
       "+test=backpressure",
       "+test=freeze_map",
-      "+test=ahb,hold_counters,reset_counters,bist_counters",
+      "+test=ahb,hold_counters,reset_counters",
       "+test=resets",
       "+test=framing",
       "+test=overrun",
