@@ -233,19 +233,45 @@ minor findings are listed below.
 +=======+==============================================+==========+==========================================+======================================+
 | 13    | ``port_gate`` opened only on                 | minor    | The gate opens on every flag of its      | ``tests/formal/gates.sh rsp_map``    |
 |       | ``power_map_men``. With ``power_map_ren``    |          | group (commit 83db7fa).                  | proves the fixed module equal to the |
-|       | and ``port_ahb_read`` set and                |          |                                          | ungated one from reset. The state    |
-|       | ``power_map_men`` clear, which no state      |          |                                          | of the failing case lies outside     |
-|       | reached from reset gives but a scan load     |          |                                          | what the proof and the bench reach,  |
-|       | can, the flags stayed set and                |          |                                          | so no test covers the fix itself.    |
-|       | ``map_rd_done`` held at 1 from the next edge |          |                                          |                                      |
-|       | on, where the ungated flops cleared at once. |          |                                          |                                      |
+|       | and ``port_ahb_read`` set and                |          |                                          | ungated one from reset. The bench    |
+|       | ``power_map_men`` clear, which no state      |          |                                          | test ``scan_state`` deposits the     |
+|       | reached from reset gives but a scan load     |          |                                          | state and passes on main; with the   |
+|       | can, the flags stayed set and                |          |                                          | ``rsp_map`` of 527efac it failed     |
+|       | ``map_rd_done`` held at 1 from the next edge |          |                                          | (flags still set, ``map_rd_done``    |
+|       | on, where the ungated flops cleared at once. |          |                                          | held for 15 edges). It reaches       |
+|       |                                              |          |                                          | inside the design, so it builds only |
+|       |                                              |          |                                          | with ``RSP_TB_SCAN_STATE`` defined,  |
+|       |                                              |          |                                          | and neither CI nor sign-off runs it. |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | 14    | Several enables are new paths to a gate      | minor    | None needed in the RTL. The enables of   | ``signoff`` slack (clock-gating      |
-|       | clock pin: ``det_ready`` into                |          | ``control_gate``, ``count_gate``,        | checks) and clocks on run 15.        |
+|       | clock pin: ``det_ready`` into                |          | ``control_gate``, ``count_gate``,        | checks) and clocks on runs 15, 16.   |
 |       | ``control_gate``, six events into            |          | ``port_gate`` and ``status_gate`` and    |                                      |
 |       | ``count_gate``, ``processing_read`` and      |          | the arrival of ``det_valid`` are read in |                                      |
 |       | ``ahb_issue`` into ``port_gate``, and the    |          | the layout's timing.                     |                                      |
 |       | held ``hclk`` address and data into          |          |                                          |                                      |
 |       | ``status_gate``. ``det_valid``, a port       |          |                                          |                                      |
 |       | register, now lies behind ``control_gate``.  |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+6 Findings of the Counter Tests
+===============================
+
+The bench tests ``hold_counters``, ``reset_counters`` and
+``bist_counters`` were written from the specification by an author other
+than that of the RTL. They check every counter, STATUS, IRQ_STATUS and the
+BIST result with events on each edge around a freeze being raised and
+released, across BIST entry and exit, and across each reset. The first two
+pass and run in the sign-off bench. The third fails on the RTL, both at main
+and at 0cf9bef before the clock gates, and the fault is listed below.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
++=======+==============================================+==========+==========================================+======================================+
+| 15    | A trigger that is pending when BIST starts   | medium   | Open. The BIST entry of the hold must    | ``bist_counters``, which fails       |
+|       | under a freeze survives BIST, and an update  |          | clear the pending trigger. This is an    | (``STATUS.UPDATE_BUSY reads          |
+|       | starts at BIST exit while the freeze is      |          | RTL change that has not been made.       | 00000119, expected 00000000 under    |
+|       | still set. The BIST entry sequence of the    |          |                                          | mask 00000100``). A failing run      |
+|       | specification clears a pending trigger, and  |          |                                          | stops coverage and mutants, so it is |
+|       | a trigger is taken only while processing     |          |                                          | kept out of the sign-off run list    |
+|       | runs.                                        |          |                                          | and listed as a miss.                |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
