@@ -72,7 +72,7 @@
       "+test=framing",
       "+test=overrun",
       "+test=zero_loading",
-      "+test=bist",
+      "+test=bist,bist_counters",
       "+test=bist_fault",
       "+test=settings"
     ]

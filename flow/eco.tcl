@@ -381,7 +381,9 @@ puts "eco: port register delay cells added: $deskewed"
 # sign-off allows at typical (242 ps on the first release layout). repair_design leaves
 # clock nets alone, so each register clock pin whose slow-corner slew passes
 # RSP_ECO_CLOCK_SLEW gets a buffer of its own beside it. Clock gates are left out, because a
-# buffer there delays a whole subtree (it broke setup into an LDL gate by 0.039 ns).
+# buffer there delays a whole subtree (it broke setup into an LDL gate by 0.039 ns). Antenna
+# diodes are left out too: a diode has no clock pin, and a buffer would cut it off the net it guards
+# (run 16 buffered four).
 set sharpened 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
@@ -392,7 +394,7 @@ foreach net [$block getNets] {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {sg13g2_(buf|inv|dlygate|slgcp|lgcp)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        if {[regexp {sg13g2_(buf|inv|dlygate|slgcp|lgcp|antennanp)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
             continue
         }
         set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]

@@ -426,7 +426,9 @@ module rsp_ingest (
             trigger_pending <= 1'b0;
             update_overrun  <= 1'b0;
         end else begin
-            if (trigger_take) begin
+            // BIST entry clears a pending trigger, whose window is lost, and takes no new one
+            // while the ingest is stopped (specification section 10.2, step 1)
+            if (trigger_take | ingest_stop) begin
                 trigger_pending <= 1'b0;
             end else if (trigger_arrive & ~trigger_pending & ~update_active) begin
                 trigger_pending <= 1'b1;
