@@ -240,8 +240,11 @@ minor findings are listed below.
 |       | ``map_rd_done`` held at 1 from the next edge |          |                                          | (flags still set, ``map_rd_done``    |
 |       | on, where the ungated flops cleared at once. |          |                                          | held for 15 edges). It reaches       |
 |       |                                              |          |                                          | inside the design, so it builds only |
-|       |                                              |          |                                          | with ``RSP_TB_SCAN_STATE`` defined,  |
-|       |                                              |          |                                          | and neither CI nor sign-off runs it. |
+|       |                                              |          |                                          | with ``RSP_TB_SCAN_STATE`` defined.  |
+|       |                                              |          |                                          | CI runs it with                      |
+|       |                                              |          |                                          | ``tests/scan_state.sh``, and also on |
+|       |                                              |          |                                          | the ``rsp_map`` of 527efac, where it |
+|       |                                              |          |                                          | must fail. Sign-off does not run it. |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | 14    | Several enables are new paths to a gate      | minor    | None needed in the RTL. The enables of   | ``signoff`` slack (clock-gating      |
 |       | clock pin: ``det_ready`` into                |          | ``control_gate``, ``count_gate``,        | checks) and clocks on runs 15, 16.   |
@@ -261,17 +264,50 @@ The bench tests ``hold_counters``, ``reset_counters`` and
 than that of the RTL. They check every counter, STATUS, IRQ_STATUS and the
 BIST result with events on each edge around a freeze being raised and
 released, across BIST entry and exit, and across each reset. The first two
-pass and run in the sign-off bench. The third fails on the RTL, both at main
-and at 0cf9bef before the clock gates, and the fault is listed below.
+passed at once. The third failed on the RTL, both at 70a09db and at 0cf9bef
+before the clock gates, with the fault of case 15.
+
+The fix of case 15 (commit b279eeb) had one review of its own, given only
+the specification and the change. The reviewer worked BIST entry with a
+trigger pending under a freeze and without one, a trigger arriving in each
+BIST state, an update active at BIST start, the freeze toggled on each edge
+around BIST exit, scan shift and each reset, first by hand and then in a
+harness of ``rsp_ingest``, ``rsp_fft``, ``rsp_hold`` and ``rsp_mbist``
+under Icarus, with the RTL before and after the change. Scan and the resets
+were worked by reading only. The fix matched the specification in every
+case. The harness also showed that the old RTL took every trigger arriving
+between the second STOP cycle and LEAVE at BIST exit, with or without a
+freeze. Two faults that were already present before the change are listed
+as cases 16 and 17. Both are minor and open, with no test yet.
 
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
 +=======+==============================================+==========+==========================================+======================================+
-| 15    | A trigger that is pending when BIST starts   | medium   | Open. The BIST entry of the hold must    | ``bist_counters``, which fails       |
-|       | under a freeze survives BIST, and an update  |          | clear the pending trigger. This is an    | (``STATUS.UPDATE_BUSY reads          |
-|       | starts at BIST exit while the freeze is      |          | RTL change that has not been made.       | 00000119, expected 00000000 under    |
-|       | still set. The BIST entry sequence of the    |          |                                          | mask 00000100``). A failing run      |
-|       | specification clears a pending trigger, and  |          |                                          | stops coverage and mutants, so it is |
-|       | a trigger is taken only while processing     |          |                                          | kept out of the sign-off run list    |
-|       | runs.                                        |          |                                          | and listed as a miss.                |
+| 15    | A trigger that is pending when BIST starts   | medium   | ``rsp_ingest`` clears the pending        | ``bist_counters`` in the sign-off    |
+|       | under a freeze survives BIST, and an update  |          | trigger while ``ingest_stop`` is set and | bench (``+test=bist,bist_counters``).|
+|       | starts at BIST exit while the freeze is      |          | makes no trigger pending then (commit    | It failed on 70a09db (``STATUS``     |
+|       | still set. The BIST entry sequence of the    |          | b279eeb).                                | reads 00000119, expected 00000019)   |
+|       | specification clears a pending trigger, and  |          |                                          | and passes on b279eeb. Mutants and   |
+|       | a trigger is taken only while processing     |          |                                          | coverage passed again.               |
+|       | runs.                                        |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 16    | The sequencer can still take a trigger in    | minor    | Open. Masking the take with              | None yet. The reviewer's harness     |
+|       | the first STOP cycle, because                |          | ``ingest_stop`` would close it. Sections | showed it: a freeze released two     |
+|       | ``ingest_stop`` is registered and the take   |          | 5.4 and 10.2 of the specification        | cycles before the synchronized       |
+|       | does not look at it. The update is numbered, |          | disagree at this edge, and the choice is | ``bist_start`` gave a take at the    |
+|       | aborted and counted in ``BIST_STATUS``, and  |          | to be made there first.                  | first STOP edge, update number 0,    |
+|       | with samples draining it can set             |          |                                          | one BIST abort and one overrun.      |
+|       | ``STATUS.OVERRUN``.                          |          |                                          |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| 17    | ``ingest_idle`` does not wait for the        | minor    | Open. Adding the tracker's activity and  | None yet. In the reviewer's harness, |
+|       | trigger tracker. A frame end held behind a   |          | ``trigger_delay`` to ``ingest_idle``     | ``UPDATE_EVERY`` written eight       |
+|       | residue rebuild can deliver its trigger      |          | would make STOP wait for it (about 36    | samples before the end of frame 67,  |
+|       | after the abort, where it is dropped without |          | cycles at most).                         | with BIST started after its last     |
+|       | a count, although the frame ended before     |          |                                          | sample, gave an arrival in MARCH and |
+|       | BIST started.                                |          |                                          | no drop event.                       |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+The review also found the specification silent on whether a trigger
+arriving during BIST counts as a drop, and on the one running cycle that
+the abort override leaves under a freeze after the restart edge, which is
+harmless only because no trigger can be pending in it.
