@@ -14,8 +14,8 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``hclk`` at 48 MHz, and eight
 single-port SRAMs inside. Ports, registers and stream formats are given in
 Bittern-RSP Interface, and the design in Bittern-RSP Specification.
 
-The measured figures in this datasheet come from run 14, the sign-off run
-of release 1.1 (section 11).
+The measured figures in this datasheet come from run 16, the layout of
+release 1.2, and its sign-off run 17 (section 11).
 
 2 Outline and Pins
 ==================
@@ -28,17 +28,18 @@ RTL freeze. It follows from 54% utilization of the core less the keep-out,
 an aspect ratio of 1.4:1 and a core inset of 15 um. The origin is the
 south-west corner, and the positions below are measured from it.
 
-The picture below shows the routed block of run 14 with its macros, the
-edge of each macro that carries its signal pins, the keep-out and the four
-port rows.
+The picture below shows the routed block with its macros, the edge of each
+macro that carries its signal pins, the keep-out and the four port rows. It
+was drawn for run 12, and the macros, keep-out and ports of run 16 are the
+same.
 
 .. figure:: ../runs/12_macros.png
    :width: 600
    :alt: rsp outline with eight named SRAMs, their pin edges, the PVT keep-out and the port rows
 
-   Run 14 (the same picture as run 12): SRAM pin edges in orange, signal
-   ports as ticks with their count per edge. Drawn by scripts/macro_picture.py
-   from the routed DEF.
+   Run 12, whose macros and ports run 16 keeps: SRAM pin edges in orange,
+   signal ports as ticks with their count per edge. Drawn by
+   scripts/macro_picture.py from the routed DEF of run 12.
 
 2.2 Pins
 --------
@@ -47,7 +48,7 @@ Signal pins lie on the die edge. North and south pins are on Metal2 and
 their position is x, and west and east pins are on Metal3 and their
 position is y. Bus bits run in ascending order at the pitch given, except
 that ``scan_in`` and ``scan_out`` alternate, so each has twice the pitch.
-The table below is generated from the routed DEF of run 14 by
+The table below is generated from the routed DEF of run 16 by
 ``python3 scripts/pin_table.py DEF --update doc/integration.rst``.
 
 .. begin generated pins
@@ -106,16 +107,16 @@ the block's TopMetal1 straps cross it at x = 898.36 (VDD), 936.16 (VSS),
 keep-out and routes to it on TopMetal2.
 
 The monitor must sense the hot spot of the block. Under the testbench's
-workload activity at the typical corner, the power of run 14 was summed in
+workload activity at the typical corner, the power of run 16 was summed in
 150 um windows on a grid of which the keep-out is one window. The figures are
 given below.
 
 =====================================  ==================================
-Figure                                 Run 14
+Figure                                 Run 16
 =====================================  ==================================
 hottest window, centre                 (940, 857) um
-hottest window, power density          36.1 mW/mm2
-mean over occupied windows             6.6 mW/mm2
+hottest window, power density          39.1 mW/mm2
+mean over occupied windows             6.2 mW/mm2
 position against the keep-out          adjacent on the south, 150 um
                                        centre to centre
 =====================================  ==================================
@@ -130,7 +131,7 @@ This is a map of instance power, not a thermal simulation.
 
 The block's VDD and VSS pins are its TopMetal1 straps, which run north to
 south over the full height of the die. The table below is generated from the
-routed DEF of run 14 by the same command as the pin table. Positions are
+routed DEF of run 16 by the same command as the pin table. Positions are
 those of the strap centres from the west edge.
 
 .. begin generated straps
@@ -160,20 +161,20 @@ VSS     56.7        75.6        2.2         22
 ======  ==========  ==========  ==========  =======
 
 The VDD and VSS stripes are interleaved at half the pitch. The crossings of
-this grid with the straps, 660 on VDD and 682 on VSS, are the feed points of
-the block's static IR analysis, and scripts/power_sources.py writes them
-from the routed straps. A grid at another pitch or phase moves the feed
+this grid with the straps of run 16, 660 on VDD and 682 on VSS, are the feed
+points of the block's static IR analysis, and scripts/power_sources.py writes
+them from the routed straps. A grid at another pitch or phase moves the feed
 points, and the drop must then be checked again.
 
 The block's share of the chip's drop budget is 2.5% of the supply on each
-rail. The measured static drop of run 14 at 1.20 V, with sign-off's workload
-power of 17.7 mW, is given below.
+rail. The measured static drop of run 16 at 1.20 V, with sign-off's workload
+power of 16.48 mW, is given below.
 
 ======  =================  ===========  ======
 Rail    Worst drop (mV)    Share (%)    Limit
 ======  =================  ===========  ======
-VDD     0.43               0.04         2.5%
-VSS     0.46               0.04         2.5%
+VDD     0.566              0.047        2.5%
+VSS     0.539              0.045        2.5%
 ======  =================  ===========  ======
 
 Each crossing is an ideal source in this analysis, so the drop in the
@@ -183,18 +184,21 @@ by the chip's own budget.
 4.3 Power
 ---------
 
-The power at the typical corner (1.20 V, 25 C) of run 14's final netlist and
-parasitics, with the testbench's workload and idle activity, is given below.
+The power at the typical corner (1.20 V, 25 C) of run 16's final netlist and
+parasitics, with the testbench's workload and idle activity over its power
+window of 40,000 ``clk`` cycles (340.4 us), is given below.
 
 ===============  ====================  ===========
 Activity         Standard cells (mW)   SRAMs (mW)
 ===============  ====================  ===========
-workload         23.17                 3.85
-idle             4.43                  0.34
+workload         21.82                 3.85
+idle             3.19                  0.34
 ===============  ====================  ===========
 
-The idle figure is 19.1% of the workload figure for the standard cells,
-against a limit of 15% (section 11).
+The idle figure is 14.6% of the workload figure for the standard cells,
+within the limit of 15%. Sign-off's workload power of 16.48 mW in section
+4.2 includes the SRAMs and is the mean over the whole workload run of
+1.32 ms from reset, not over this window.
 
 5 Clocks
 ========
@@ -204,7 +208,7 @@ edge. The paths between them pass the bus bridge and are bounded to one
 ``clk`` period (8.5106 ns), and the chip needs no phase relation between
 them.
 
-The insertion delay of run 14 in the ``func`` mode, as the clock arrival at
+The insertion delay of run 16 in the ``func`` mode, as the clock arrival at
 the flops in sign-off's timing reports, is given below. Skew is the spread
 from the earliest to the latest flop. ``clk`` drives 10,316 flops and
 ``hclk`` 93. The SRAM clock pins hang on an early branch of their own
@@ -213,30 +217,39 @@ from the earliest to the latest flop. ``clk`` drives 10,316 flops and
 =======  ===============  ================  =================  ===============  ========
 Clock    Corner           Earliest (ns)     Mean (ns)          Latest (ns)      Skew (ns)
 =======  ===============  ================  =================  ===============  ========
-clk      slow_1p08V_125C  2.498             3.703              4.346            1.848
-clk      typ_1p20V_25C    1.527             2.270              2.656            1.129
-clk      fast_1p32V_m40C  0.994             1.477              1.728            0.734
-hclk     slow_1p08V_125C  0.449             0.615              0.956            0.507
-hclk     typ_1p20V_25C    0.279             0.382              0.597            0.319
-hclk     fast_1p32V_m40C  0.185             0.254              0.396            0.211
+clk      slow_1p08V_125C  2.286             3.515              4.048            1.762
+clk      typ_1p20V_25C    1.399             2.152              2.466            1.067
+clk      fast_1p32V_m40C  0.913             1.397              1.587            0.675
+hclk     slow_1p08V_125C  0.544             0.712              1.039            0.495
+hclk     typ_1p20V_25C    0.340             0.447              0.654            0.314
+hclk     fast_1p32V_m40C  0.222             0.295              0.433            0.211
 =======  ===============  ================  =================  ===============  ========
 
-The tree is built without latency balancing, so the gated subtrees clock
-later than the ungated registers, and the registers on port paths are
-brought near their mean by delay cells. Their spread from the mean is
-0.257 ns at slow, 0.158 ns at typical and 0.100 ns at fast for ``clk`` (limit
-0.5 ns), and 0.342, 0.215 and 0.143 ns for ``hclk`` (limit 0.625 ns). The
-port budgets of section 6 count from these mean arrivals. The Liberty views
-of section 10 hold the arcs at the ports, with the insertion delay inside
-them, and carry no on-chip variation (section 10).
+The tree is built without latency balancing, so each gated subtree clocks
+at its own delay. In run 16 the control registers of the register file, the
+power map, the detection queue and the SRAM wrappers are also clocked behind
+gates of their own (Bittern-RSP Specification, section 8). The registers on
+port paths of ``clk`` are brought near the mean by the tree stage, with delay
+cells at the early ones and late ones moved up their subtree, and the ECO
+stage measures them again on its extraction.
+
+Sign-off measures the spread of the port registers against the mean arrival
+of every register of their clock, which is the mean column above, and not
+against the mean of the port registers alone. In run 16 the 131 port
+registers of ``clk`` lie within 0.252 ns of that mean at slow, 0.154 ns at
+typical and 0.100 ns at fast (limit 0.5 ns), and the 91 of ``hclk`` within
+0.327, 0.207 and 0.138 ns (limit 0.625 ns). The port budgets of section 6
+count from the same mean arrivals. The Liberty views of section 10 hold the
+arcs at the ports with the insertion delay inside them, and they carry no
+on-chip variation (section 11).
 
 6 Port Budgets
 ==============
 
 A budget is the external delay at the port, counted from the mean clock
-arrival at that interface's port registers, with a minimum of 0 ns. The
-inputs are driven by ``sg13g2_buf_4`` and the outputs see 20 fF. The budgets
-of the ``func`` mode are given below.
+arrival at the registers of that interface's clock, with a minimum of 0 ns.
+The inputs are driven by ``sg13g2_buf_4`` and the outputs see 20 fF. The
+budgets of the ``func`` mode are given below.
 
 ================================  ==========  =====  ==============================
 Ports                             Clock       Edge   Budget
@@ -290,7 +303,7 @@ ready, at most 7 ``hclk`` periods after the release.
 8.1 Scan
 --------
 
-The netlist of run 14 has 18 chains, 17 in ``clk`` of at most 607 flops
+The netlist of run 16 has 18 chains, 17 in ``clk`` of at most 607 flops
 and one in ``hclk`` of 93, with 10,409 flops on the chains. Both clocks
 shift at 20 MHz, so the longest chain loads in 30.4 us. ``test_mode`` is
 held at 1 throughout scan, which bypasses the reset synchronizers so that
@@ -391,29 +404,39 @@ are listed in the LEF's header and in rsp.keepout.txt.
 11 Runs Behind These Figures
 ============================
 
-Run 14 is the sign-off run of release 1.1 (runs/14_release.rst). Its
-layout was built from a clean clone of 5608bf6 through routing, the ECO
-stage and finishing, and ``signoff run`` with all its checks, the project's
-own checks, the views and the model check ran on it. The timing, clock
-arrival, IR and power figures of this datasheet come from the sign-off
-reports of that run, the hot spot, idle power and scan figures from the own
-checks, and the pin table, strap table and picture from its routed DEF.
+Run 16 is the layout of release 1.2, built at commit 04be96a, with the
+clock gates of the control registers and the port deskew of the ECO stage.
+It was built in a clean clone. The stages through routing were made at
+9e16a32 and the ECO and finishing stages at 2c4f84e, and ``make signoff`` at
+04be96a kept all of them, because their inputs had not changed. Sign-off,
+the project's own checks, the views, the model check and the exit report
+ran on this layout. The timing, clock arrival, IR and power figures of this
+datasheet come from sign-off's report of run 16, the hot spot, power table,
+SRAM clock lead and scan figures from the own checks, the margins below
+from the model check, and the pin and strap tables from the routed DEF.
 
-Up to the ECO stage the layout is that of release 1.0. The ECO of release
-1.1 retunes the clock leaves of the SRAMs, and the SRAM clock pins now lead
-their first capture register by 0.451 to 0.655 ns against at least 0.40 ns,
-a target that release 1.0 missed.
+Run 17 is ``make signoff`` of release 1.2 (commit 70a09db) on this layout,
+which kept every stage of run 16 because their inputs had not changed. Its
+verdict is ``SIGNOFF PASS``, with DRC clean. The worst setup slack is
++0.148 ns (``func``, slow) and the worst hold slack +0.056 ns (fast).
 
-Two targets of the block miss on this layout:
+The idle standard-cell power is 14.6% of the workload power in run 16, so
+the ratio that release 1.1 missed is now within its 15% limit. The SRAM
+clock pins lead their first capture register by 0.432 to 0.586 ns at the
+slow corner, against at least 0.40 ns. One target of the block misses on
+this layout, because no ``A_DOUT`` capture flop lies within 30 um of its
+pin. The worst lies 322.8 um away (``history3``).
 
-* idle standard-cell power is 19.1% of the workload power against 15%
-* no ``A_DOUT`` capture flop lies within 30 um of its pin (worst 322.7 um)
-
-The timing models are nominal. Under the 5% on-chip variation derates of
-sign-off, flat timing at the ports is worse than the models by up to
-0.303 ns of setup and 0.252 ns of hold at the slow corner, and 0.124 and
-0.095 ns at the fast corner, so the chip must time the block's ports with
-its own derates on the model arcs or keep that margin.
+The views of run 16 were built and checked against flat timing of the
+netlist and SPEF. Without derates the models equal flat timing on every
+setup and hold arc (216 and 217 arcs) and lie within 0.0051 ns of it on the
+192 clock-to-output arcs, at both corners. The LEF matches the GDS in size
+and in its 225 pins. The timing models are nominal. Under the 5% on-chip
+variation derates of sign-off, flat timing at the ports is worse than the
+models by up to 0.348 ns of setup and 0.234 ns of hold at the slow corner,
+and 0.141 and 0.094 ns at the fast corner, all at ``scan_en``. The chip must
+therefore time the block's ports with its own derates on the model arcs or
+keep that margin.
 
 DRC density was not checked, and no ATPG was run, so scan fault coverage is
 not known.

@@ -30,6 +30,7 @@ area. A dash marks a figure that the stage does not give.
    13   Gates at root, light branch  clock tree   -1.212   \-       \-       \-        \-     \-
    14   Release 1.1, 5608bf6         GDS          +0.062   0.000    0.083    0         0      1,224,043
    15   Control-register gates       GDS          +0.023   0.000    0.064    0         \-     1,217,564
-   16   Release 1.2, 04be96a         GDS          +0.148   0.000    0.056    0         open   1,218,825
+   16   Release 1.2 layout, 04be96a  GDS          +0.148   0.000    0.056    0         open   1,218,825
+   17   Release 1.2, 70a09db         sign-off     +0.148   0.000    0.056    0         0      1,218,825
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
