@@ -79,12 +79,22 @@ derates flat timing is worse than the models by up to 0.348 ns of setup and
 Own checks
 ----------
 
-The own checks ran after sign-off in ``make signoff``. Scan flush (18
-chains, 10,409 flops, longest 607, pattern intact at 20 MHz) and the X
-check (332 samples on the RTL and on the netlist) passed. The power ratio,
-hold-path, hot-spot, SRAM-lead and floorplan checks were still running when
-this record was first written, and their results are added below when they
-end. Run 16 had the same layout and the same check scripts.
+The own checks ran after sign-off in ``make signoff``. Their results are
+listed below, and they equal those of run 16.
+
+.. table:: Own checks on run 17
+
+   ============================  ==========================================================
+   Check                         Result
+   ============================  ==========================================================
+   scan flush at 20 MHz          pass, 18 chains, 10,409 flops, longest 607
+   X check                       pass on the RTL and on the netlist, 332 samples each
+   power ratio                   pass, 14.6% (limit 15%), typical
+   hold and broadcast paths      pass, worst setup +2.973 ns slow, hold +0.134 ns fast
+   hot spot                      pass, one window from the keep-out, 150 um
+   SRAM clock lead               pass, 0.432 to 0.586 ns against 0.40 ns
+   floorplan targets             fail on capture only, worst flop 322.8 um from A_DOUT
+   ============================  ==========================================================
 
 Not run or not checked
 ----------------------
