@@ -46,7 +46,7 @@ for file in "$root"/rtl/*.sv; do
         rtl+=("$file")
     fi
 done
-sources=("$root/tb/rsp_tb_pkg.sv" "$root/tb/rsp_tb_cells.sv" "$root"/tb/models/*.sv "${rtl[@]}"
+sources=("$root/tb/rsp_tb_pkg.sv" "$root/scripts/cell_models.v" "$root"/tb/models/*.sv "${rtl[@]}"
          "$root/tb/rsp_tb_macro_monitor.sv" "$root/tb/rsp_tb.sv")
 
 # Build
