@@ -80,7 +80,10 @@ Own checks
 ----------
 
 The own checks ran after sign-off in ``make signoff``. Their results are
-listed below, and they equal those of run 16.
+listed below, and they equal those of run 16. ``make signoff`` exited with
+an error, because the floorplan check fails on the capture target, which
+signoff/pending lists. The model check and the exit report ran after it
+(``PASS exit criteria``).
 
 .. table:: Own checks on run 17
 
@@ -90,7 +93,7 @@ listed below, and they equal those of run 16.
    scan flush at 20 MHz          pass, 18 chains, 10,409 flops, longest 607
    X check                       pass on the RTL and on the netlist, 332 samples each
    power ratio                   pass, 14.6% (limit 15%), typical
-   hold and broadcast paths      pass, worst setup +2.973 ns slow, hold +0.134 ns fast
+   hold and broadcast paths      pass, worst setup +2.973 ns slow, hold +0.084 ns fast
    hot spot                      pass, one window from the keep-out, 150 um
    SRAM clock lead               pass, 0.432 to 0.586 ns against 0.40 ns
    floorplan targets             fail on capture only, worst flop 322.8 um from A_DOUT
