@@ -71,8 +71,20 @@ a late one such as ``motion[505]``. The groups design, size, structure,
 equivalence, antenna, crossings, grid, placement, electrical, parasitics,
 corners, LVS, power, coverage, exceptions, constrained, sdc, routing, bench
 (16 of 16, with ``bist_counters`` in the ``bist`` run), goals and record
-passed. Gatesim, mutants, rtl and IR had not ended when this record was
-written.
+passed, and later gatesim (24 of 24), IR and macros. The register
+comparison of the ``rtl`` group failed, which run 17 passed on the layout
+before the fix::
+
+    fail registers: 71 of 10426 registers' next states differ from the RTL:
+    covariance.sum[24], covariance.sum[25], covariance.sum[26], ... and 66 more
+    note: 14 registers of the RTL have no partner: map.map_stop,
+    ingest.ingest_stop, fft.antenna[1].booth.low_sum[25], ... and 9 more
+
+The equivalence group passed on the same netlist. ``map_stop`` and
+``ingest_stop`` are equal registers of ``rsp_mbist`` that synthesis can
+merge, but the cause of the 71 differing registers was not found in this
+session, so the run 18 netlist is not taken as matching the RTL. Mutants
+had not ended when this record was written.
 
 Both misses are for an ECO on the routed database: a resize on the one
 setup path, and an advance of the late port register by moving it up its
