@@ -17,7 +17,8 @@ its first registers, and no combinational path runs from an input to an
 output.
 
 The ports are listed below. The budget is the external delay, counted from the
-mean clock arrival at the port registers, with a minimum of 0 ns. Budgets
+mean clock arrival at all the registers of the port's clock, with a minimum of
+0 ns. Budgets
 marked with an asterisk are not among the sign-off limits and are set here.
 
 =================  ===  ===========  ==========  =====  ========================

@@ -670,17 +670,24 @@ pins by query, so they follow any change of the netlist.
    0.1 ns, half the difference between launch and capture slack, and
    0.6 ns.
 3. Port deskew. The registers on port paths of ``clk`` must clock within
-   0.5 ns of their mean at every corner. The chain ends of scan lie deep in
-   gated subtrees and clock last. A late port register is moved one level
-   up its subtree where that net has fewer than 8 loads, and every port
-   register below a floor gets delay cells at its clock pin. The floor is
-   the lowest at which the mean of the raised arrivals lies within 0.4 ns
-   of both the floor and the latest register. Routing spreads the
-   arrivals again (0.567 ns at slow on run 15, where the detection-queue
-   entries sped up behind their own gate), so the ECO stage measures them
-   on its extraction at the slow corner and gives every port register that
-   leads the mean by more than 0.4 ns a buffer at its clock pin, or a
-   delay cell where it leads by more than 0.65 ns, until none does.
+   0.5 ns of the mean clock arrival of all the registers of ``clk`` at
+   every corner, the mean from which the port budgets of the interface
+   document (section 1) count.
+   The chain ends of scan lie deep in gated subtrees and clock last. A late
+   port register is moved one level up its subtree where that net has
+   fewer than 8 loads, and every port register below a floor gets delay
+   cells at its clock pin. The floor is the lowest at which the mean of the
+   raised arrivals lies within 0.4 ns of both the floor and the latest
+   register. Routing spreads the arrivals again (0.567 ns at slow on
+   run 15, where the detection-queue entries sped up behind their own
+   gate), so the ECO stage measures them on its extraction at the slow
+   corner against the mean of all the registers of ``clk``. A port
+   register that leads the mean by more than 0.4 ns gets a buffer at its
+   clock pin, or a delay cell where it leads by more than 0.65 ns. One
+   that lags it by more than 0.4 ns is moved up its subtree: the ECO's own
+   buffers that drive it alone are removed, and it gets a buffer of its
+   own on the net above its leaf buffer, placed beside that net's driver.
+   The moves repeat until no port register is outside 0.4 ns.
 
 The test enable (``SCE``) of every clock gate is driven by ``scan_en``. The
 gates are open during shift and follow their functional enables during
@@ -818,11 +825,11 @@ activity:
 
 Idle SRAMs keep ``men`` low. The planned idle figure was 8% of full load,
 made up of the clock tree above the gates, the synchronizers and the hold
-replicas. Measured on the release layout (run 12) it is 19.2%, 4.468 mW
-against 23.226 mW at the typical corner, so the requirement is not met. Of
-run 05's idle power, 63% was the always-on part of the clock tree and 24%
-the 228 ungated flops, 96 of them the event counters of the register file
+replicas. On the first release layout (run 12) it was 19.2%, with 63% of
+run 05's idle power in the always-on part of the clock tree and 24% in the
+228 ungated flops, 96 of them the event counters of the register file
 (run 09). Those counters and the other control registers of the register
 file, the power map, the detection queue and the SRAM wrappers now have gates
-of their own (section 8). The ratio with these gates has not been measured on
-a layout, and a smaller always-on tree is the other step.
+of their own (section 8). On the release 1.2 layout (run 16) the ratio is
+14.6%, 3.189 mW against 21.819 mW at the typical corner, of which 2.685 mW
+of the idle figure is clock power.

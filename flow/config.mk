@@ -137,8 +137,9 @@ export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2
 # The ruled title above follows the previous section without a blank line, because a blank
 # line would belong to that section and change the key of the routing stage.
 
-# Setup and hold are repaired with the margins of the clock tree stage. Extracted wires
-# leave no estimate error to cover, so the margins on slew and load are narrow here.
+# Hold is repaired with the margin of the clock tree stage, setup with its own (below).
+# Extracted wires leave no estimate error to cover, so the margins on slew and load are narrow
+# here.
 export RSP_ECO_SLEW_MARGIN = 10
 export RSP_ECO_CAP_MARGIN  = 10
 export RSP_ECO_MAX_FANOUT  = 8
@@ -155,9 +156,16 @@ export RSP_ECO_CLOCK_SLEW  = 0.170
 export RSP_ECO_SRAM_LEAD   = 0.55
 export RSP_ECO_SRAM_LEAD_TOLERANCE = 0.05
 
-# Port registers of clk that lead their mean by more than this at the slow corner get delay
-# cells at their clock pins. The limit is 0.5 ns, and 0.1 ns is left for the rerouting.
+# Port registers of clk that lead the mean clock arrival of all the registers of clk by more
+# than this at the slow corner get delay cells at their clock pins, and those that lag it by more
+# are moved up their subtree. The limit is 0.5 ns, and 0.1 ns is left for the rerouting.
 export RSP_ECO_PORT_SKEW   = 0.40
+
+# Setup is repaired to this margin, before and after the hold repair. The repair's own estimate
+# on the rerouted nets read 0.064 ns better than the ECO's extraction in run 18 (+0.030 against
+# -0.034 ns on ldl/reciprocal_unit/multiplier[5]), so the margin of the tree stage left the path
+# failing.
+export RSP_ECO_SETUP_MARGIN = 0.15
 
 # Extraction scale at each corner, the max and min RC of sign-off
 export RSP_ECO_RC_SLOW     = 1.12

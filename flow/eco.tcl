@@ -273,108 +273,6 @@ dict for {name lead} [sram_leads before] {
 }
 puts "eco: SRAM leaf delay cells bypassed: $bypassed, swapped: $swapped"
 
-# Port register deskew
-# The tree stage brings the port registers of clk within RSP_PORT_SKEW of their mean on
-# placement parasitics, and routing spreads them again (0.567 ns at slow on the first layout of
-# the gated RTL, whose detection-queue entries sped up behind their own gate). Each register
-# that leads the mean by more than RSP_ECO_PORT_SKEW on the extraction gets delay cells at its
-# clock pin. The tree stage's procedures are read from clock_branches.tcl without its steps.
-set handle [open $::env(RSP_FLOW)/clock_branches.tcl]
-set command ""
-foreach line [split [read $handle] \n] {
-    append command $line \n
-    if {[info complete $command]} {
-        if {[regexp {^proc } $command]} {
-            eval $command
-        }
-        set command ""
-    }
-}
-close $handle
-
-set inputs  {}
-set outputs {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
-        continue
-    }
-    if {[$bterm getIoType] eq "INPUT" && [regexp {^(cir_|det_ready|bist_start|scan_in)} [$bterm getName]]} {
-        lappend inputs [$bterm getNet]
-    } elseif {[$bterm getIoType] eq "OUTPUT"} {
-        lappend outputs [$bterm getNet]
-    }
-}
-set clk_registers [dict create]
-foreach cell [all_registers -clock clk -cells] {
-    dict set clk_registers [get_full_name $cell] 1
-}
-set port_pins [dict create]
-foreach register [concat [rsp_registers $inputs forward] [rsp_registers $outputs backward]] {
-    if {[$register findITerm CLK] eq "NULL"} {
-        continue
-    }
-    set pin [get_pins "[$register getName]/CLK"]
-    if {[dict exists $clk_registers [get_full_name [get_cells -of_objects $pin]]]} {
-        dict set port_pins [get_full_name $pin] $pin
-    }
-}
-
-proc port_spread {pins label} {
-    set slow [lmap pin $pins {rsp_arrival $pin}]
-    set fast [lmap pin $pins {get_property $pin arrival_min_rise}]
-    set figures [dict create]
-    foreach {corner values} [list slow $slow fast $fast] {
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        set low  [tcl::mathfunc::min {*}$values]
-        set high [tcl::mathfunc::max {*}$values]
-        dict set figures $corner [expr {max($mean - $low, $high - $mean)}]
-        puts [format "eco: port registers of clk %-6s %s: %d, mean %.3f ns, from %.3f to %.3f ns" \
-            $label $corner [llength $values] $mean $low $high]
-    }
-    return $figures
-}
-
-set port_target $::env(RSP_ECO_PORT_SKEW)
-set port_before [port_spread [dict values $port_pins] before]
-set deskewed 0
-for {set round 0} {$round < 8} {incr round} {
-    set values [lmap pin [dict values $port_pins] {rsp_arrival $pin}]
-    set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set moved  0
-    dict for {name pin} $port_pins {
-        set deficit [expr {$mean - $port_target - [rsp_arrival $pin]}]
-        if {$deficit <= 0} {
-            continue
-        }
-        incr deskewed
-        incr moved
-        set iterm  [sta::sta_to_db_pin $pin]
-        set net    [$iterm getNet]
-        set box    [$iterm getBBox]
-        set master [expr {$deficit > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdeskew_$deskewed]
-        $buffer setLocation [expr {[$box xMin] + 3000}] [$box yMin]
-        $buffer setPlacementStatus PLACED
-        set local [odb::dbNet_create $block clknet_deskew_$deskewed]
-        $local setSigType CLOCK
-        $iterm disconnect
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $local
-        $iterm connect $local
-        puts [format "eco: %s clocks %.3f ns ahead of the port register mean, gets %s" $name \
-            [expr {$deficit + $port_target}] $master]
-    }
-    if {$moved == 0} {
-        break
-    }
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-        read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before_$corner.spef
-    }
-}
-port_spread [dict values $port_pins] estimate
-puts "eco: port register delay cells added: $deskewed"
-
 # Clock pins with slow edges
 # The port deskew moves late registers up a level of their subtree, onto a net that also
 # feeds leaf buffers, and there a register's clock pin can see more than the 150 ps that
@@ -420,9 +318,211 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before_$corner.spef
 }
 
+# Port register deskew
+# Sign-off holds the port registers of clk within 0.5 ns of the mean clock arrival of all the
+# registers of clk at every corner ('signoff help timing'), the mean that the SDC's port budgets
+# count from. The tree stage brings them within RSP_PORT_SKEW of that mean on placement
+# parasitics, and routing spreads them again (0.567 ns at slow on the first layout of the gated
+# RTL, whose detection-queue entries sped up behind their own gate). On the extraction, each port
+# register that leads the mean by more than RSP_ECO_PORT_SKEW gets delay cells at its clock pin.
+# Each one that lags it by more is moved up its subtree: the slew and deskew buffers of this stage
+# that drive it alone are taken out, and it gets a buffer of its own on the net above its leaf
+# buffer, placed beside that net's driver. In run 18 the tree stage had moved
+# covariance/set[1].pair[0].motion[505] (a scan chain head) up onto a long net with eight loads,
+# the slew step above then gave it a buffer of 0.22 ns, and it clocked 0.505 ns after the mean.
+# The tree stage's procedures are read from clock_branches.tcl without its steps.
+set handle [open $::env(RSP_FLOW)/clock_branches.tcl]
+set command ""
+foreach line [split [read $handle] \n] {
+    append command $line \n
+    if {[info complete $command]} {
+        if {[regexp {^proc } $command]} {
+            eval $command
+        }
+        set command ""
+    }
+}
+close $handle
+
+set inputs  {}
+set outputs {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    if {[$bterm getIoType] eq "INPUT" && [regexp {^(cir_|det_ready|bist_start|scan_in)} [$bterm getName]]} {
+        lappend inputs [$bterm getNet]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        lappend outputs [$bterm getNet]
+    }
+}
+set clk_registers [dict create]
+set clk_pins {}
+foreach cell [all_registers -clock clk -cells] {
+    dict set clk_registers [get_full_name $cell] 1
+}
+foreach pin [all_registers -clock clk -clock_pins] {
+    lappend clk_pins $pin
+}
+set port_pins [dict create]
+foreach register [concat [rsp_registers $inputs forward] [rsp_registers $outputs backward]] {
+    if {[$register findITerm CLK] eq "NULL"} {
+        continue
+    }
+    set pin [get_pins "[$register getName]/CLK"]
+    if {[dict exists $clk_registers [get_full_name [get_cells -of_objects $pin]]]} {
+        dict set port_pins [get_full_name $pin] $pin
+    }
+}
+
+# Mean clock arrival of all the registers of clk: slow is the late arrival, fast the early one
+proc clock_mean {corner} {
+    set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set total 0.0
+    set count 0
+    foreach pin $::clk_pins {
+        set value [get_property $pin $property]
+        if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+            continue
+        }
+        set total [expr {$total + $value}]
+        incr count
+    }
+    if {$count == 0} {
+        error "eco: no clock arrival at the registers of clk"
+    }
+    return [expr {$total / $count}]
+}
+
+proc port_spread {pins label} {
+    set figures [dict create]
+    foreach corner {slow fast} {
+        set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+        set values [lmap pin $pins {get_property $pin $property}]
+        set mean [clock_mean $corner]
+        set low  [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        dict set figures $corner [expr {max($mean - $low, $high - $mean)}]
+        puts [format "eco: port registers of clk %-8s %s: %d, register mean %.3f ns, from %.3f to %.3f ns" \
+            $label $corner [llength $values] $mean $low $high]
+    }
+    return $figures
+}
+
+proc net_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
+}
+
+# A late port register moved up its subtree, or 0 where the net above has no room
+proc advance_register {pin index} {
+    set block [ord::get_db_block]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net   [$iterm getNet]
+    set own   {}
+    while {[net_loads $net] == 1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^clk(slew|deskew|advance)_} [[$driver getInst] getName]]} {
+            break
+        }
+        lappend own [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+        return 0
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set source [net_driver $upper]
+    if {$source eq "NULL" || [net_loads $upper] >= $::env(RSP_ECO_MAX_FANOUT)} {
+        return 0
+    }
+    $iterm disconnect
+    foreach cell $own {
+        set out [[$cell findITerm X] getNet]
+        odb::dbInst_destroy $cell
+        if {[llength [$out getITerms]] == 0} {
+            odb::dbNet_destroy $out
+        }
+    }
+    set box    [[$source getInst] getBBox]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] clkadvance_$index]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set local [odb::dbNet_create $block clknet_advance_$index]
+    $local setSigType CLOCK
+    [$buffer findITerm A] connect $upper
+    [$buffer findITerm X] connect $local
+    $iterm connect $local
+    return 1
+}
+
+set port_target $::env(RSP_ECO_PORT_SKEW)
+set port_before [port_spread [dict values $port_pins] before]
+set deskewed 0
+set advanced 0
+set advance_tries [dict create]
+for {set round 0} {$round < 8} {incr round} {
+    set mean  [clock_mean slow]
+    set moved 0
+    dict for {name pin} $port_pins {
+        set arrival [rsp_arrival $pin]
+        if {$arrival > $mean + $port_target} {
+            dict incr advance_tries $name
+            if {[dict get $advance_tries $name] > 2} {
+                puts [format "eco: %s clocks %.3f ns after the register mean, left" $name [expr {$arrival - $mean}]]
+                continue
+            }
+            if {[advance_register $pin [expr {$advanced + 1}]]} {
+                incr advanced
+                incr moved
+                puts [format "eco: %s clocks %.3f ns after the register mean, moved up its subtree" $name \
+                    [expr {$arrival - $mean}]]
+            }
+            continue
+        }
+        set deficit [expr {$mean - $port_target - $arrival}]
+        if {$deficit <= 0} {
+            continue
+        }
+        incr deskewed
+        incr moved
+        set iterm  [sta::sta_to_db_pin $pin]
+        set net    [$iterm getNet]
+        set box    [$iterm getBBox]
+        set master [expr {$deficit > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdeskew_$deskewed]
+        $buffer setLocation [expr {[$box xMin] + 3000}] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        set local [odb::dbNet_create $block clknet_deskew_$deskewed]
+        $local setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $local
+        $iterm connect $local
+        puts [format "eco: %s clocks %.3f ns ahead of the register mean, gets %s" $name \
+            [expr {$deficit + $port_target}] $master]
+    }
+    if {$moved == 0} {
+        break
+    }
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before_$corner.spef
+    }
+}
+port_spread [dict values $port_pins] estimate
+puts "eco: port register delay cells added: $deskewed, registers moved up: $advanced"
+
 repair_design -slew_margin $::env(RSP_ECO_SLEW_MARGIN) -cap_margin $::env(RSP_ECO_CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(RSP_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(RSP_ECO_SETUP_MARGIN) -verbose
 
 # ============================================================================
 # Legalisation
@@ -597,6 +697,7 @@ puts $record [format "%-28s %12d" "route violations" $violations]
 puts $record [format "%-28s %12d" "SRAM leaf cells bypassed" $bypassed]
 puts $record [format "%-28s %12d" "SRAM leaf cells swapped" $swapped]
 puts $record [format "%-28s %12d" "port delay cells added" $deskewed]
+puts $record [format "%-28s %12d" "port registers moved up" $advanced]
 foreach corner {slow fast} {
     puts $record [format "%-28s %12.3f %12.3f" "port skew clk $corner (ns)" \
         [dict get $port_before $corner] [dict get $port_after $corner]]
