@@ -278,7 +278,8 @@ were worked by reading only. The fix matched the specification in every
 case. The harness also showed that the old RTL took every trigger arriving
 between the second STOP cycle and LEAVE at BIST exit, with or without a
 freeze. Two faults that were already present before the change are listed
-as cases 16 and 17. Both are minor and open, with no test yet.
+as cases 16 and 17. Both are minor and open, and each has a bench test
+that fails on the current RTL.
 
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
@@ -291,20 +292,29 @@ as cases 16 and 17. Both are minor and open, with no test yet.
 |       | a trigger is taken only while processing     |          |                                          | coverage passed again.               |
 |       | runs.                                        |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| 16    | The sequencer can still take a trigger in    | minor    | Open. Masking the take with              | None yet. The reviewer's harness     |
-|       | the first STOP cycle, because                |          | ``ingest_stop`` would close it. Sections | showed it: a freeze released two     |
-|       | ``ingest_stop`` is registered and the take   |          | 5.4 and 10.2 of the specification        | cycles before the synchronized       |
-|       | does not look at it. The update is numbered, |          | disagree at this edge, and the choice is | ``bist_start`` gave a take at the    |
-|       | aborted and counted in ``BIST_STATUS``, and  |          | to be made there first.                  | first STOP edge, update number 0,    |
-|       | with samples draining it can set             |          |                                          | one BIST abort and one overrun.      |
-|       | ``STATUS.OVERRUN``.                          |          |                                          |                                      |
+| 16    | The sequencer can still take a trigger in    | minor    | Open. Masking the take with              | ``review_case16``                    |
+|       | the first STOP cycle, because                |          | ``ingest_stop`` would close it. Sections | (``tests/review_cases.sh``, not in   |
+|       | ``ingest_stop`` is registered and the take   |          | 5.4 and 10.2 of the specification        | the sign-off bench) starts BIST on   |
+|       | does not look at it. The update is numbered, |          | disagree at this edge, and the choice is | each edge from two before to two     |
+|       | aborted and counted in ``BIST_STATUS``, and  |          | to be made there first.                  | after the replica edge of a freeze   |
+|       | with samples draining it can set             |          |                                          | release, with samples draining. It   |
+|       | ``STATUS.OVERRUN``.                          |          |                                          | fails on the current RTL, where a    |
+|       |                                              |          |                                          | start on the replica edge gives      |
+|       |                                              |          |                                          | update number 0, one BIST abort and  |
+|       |                                              |          |                                          | ``STATUS.OVERRUN``, and passes with  |
+|       |                                              |          |                                          | the take masked by ``ingest_stop``.  |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| 17    | ``ingest_idle`` does not wait for the        | minor    | Open. Adding the tracker's activity and  | None yet. In the reviewer's harness, |
-|       | trigger tracker. A frame end held behind a   |          | ``trigger_delay`` to ``ingest_idle``     | ``UPDATE_EVERY`` written eight       |
-|       | residue rebuild can deliver its trigger      |          | would make STOP wait for it (about 36    | samples before the end of frame 67,  |
-|       | after the abort, where it is dropped without |          | cycles at most).                         | with BIST started after its last     |
-|       | a count, although the frame ended before     |          |                                          | sample, gave an arrival in MARCH and |
-|       | BIST started.                                |          |                                          | no drop event.                       |
+| 17    | ``ingest_idle`` does not wait for the        | minor    | Open. Adding the tracker's activity and  | ``review_case17``                    |
+|       | trigger tracker. A frame end held behind a   |          | ``trigger_delay`` to ``ingest_idle``     | (``tests/review_cases.sh``, not in   |
+|       | residue rebuild can deliver its trigger      |          | would make STOP wait for it (about 36    | the sign-off bench) writes           |
+|       | after the abort, where it is dropped without |          | cycles at most).                         | ``UPDATE_EVERY`` eight samples       |
+|       | a count, although the frame ended before     |          |                                          | before the end of frame 67 while     |
+|       | BIST started.                                |          |                                          | update 0 runs and starts BIST after  |
+|       |                                              |          |                                          | its last sample. It fails on the     |
+|       |                                              |          |                                          | current RTL (``TRIGGER_DROP_COUNT``  |
+|       |                                              |          |                                          | reads 0, expected 1) and passes with |
+|       |                                              |          |                                          | the tracker and ``trigger_delay`` in |
+|       |                                              |          |                                          | ``ingest_idle``.                     |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
 The review also found the specification silent on whether a trigger

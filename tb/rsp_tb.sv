@@ -2068,6 +2068,242 @@ module rsp_tb;
         check_settings();
     endtask
 
+    // ========================================================================
+    // Design review cases 16 and 17
+    // ========================================================================
+
+    // The bridge latency is not specified, so this offset was set for the present bridge. It counts
+    // clk edges from the first edge after the data phase of a CTRL write begins to the edge at which
+    // the hold replicas take its change (edge 1 of the specified release timing). The sweep of case
+    // 16 checks that processing runs two edges later.
+    localparam int RELEASE_EDGE = 6;
+
+    int          start_latency = 0;
+
+    // Samples of antenna 0 that end no frame, one every second clk edge until stream_stop
+    task automatic sample_stream();
+        @(negedge clk);
+        for (int i = 0; !stream_stop; i++) offer_sample(2'd0, 5'(i % 20), 32'($urandom));
+    endtask
+
+    // bist_start rises at the falling clk edge with the given cycle. BIST starts at the edge where
+    // bist_done falls, which the task returns.
+    task automatic raise_bist_start(longint raise_cycle, output longint started);
+        while (cycle < raise_cycle) @(negedge clk);
+        if (cycle != raise_cycle) fail($sformatf("bist_start raised at cycle %0d, planned %0d", cycle, raise_cycle));
+        bist_start = 1'b1;
+        started    = cycle;
+        while (bist_done !== 1'b0 && cycle - started < 20) @(negedge clk);
+        if (bist_done !== 1'b0) fail("bist_done did not fall after bist_start rose");
+        started    = cycle;
+        bist_start = 1'b0;
+    endtask
+
+    // Waits for bist_done and returns the bench to the state that the core has after BIST
+    task automatic finish_bist(string where);
+        longint start;
+        start = cycle;
+        while (bist_done !== 1'b1) begin
+            @(negedge clk);
+            if (cycle - start > 200_000) begin
+                fail($sformatf("%s: bist_done never rose", where));
+                finish_run();
+            end
+        end
+        aligned        = 0;
+        frames         = 0;
+        frame_seen     = '0;
+        frame_repeat   = 0;
+        update_running = 0;
+        bist_seen      = 1;
+        abandon_update();
+        repeat (100) @(negedge clk);
+    endtask
+
+    // Clears FREEZE and starts BIST at the given edge after the write's address phase, with samples
+    // draining. Returns that reference edge and the start edge.
+    task automatic release_with_bist(int planned, output longint reference, output longint started);
+        logic [31:0] control;
+        int          tag;
+        control = register_model[REG_CTRL[6:2]];
+        control[CTRL_FREEZE] = 1'b0;
+        register_model[REG_CTRL[6:2]] = control;
+        processing_stopped = 0;
+        stream_stop = 0;
+        fork
+            sample_stream();
+            begin
+                repeat (6) @(negedge clk);
+                tag = ahb_post(1, REG_CTRL, control);
+                do @(posedge hclk);
+                while (!(ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans === 2'b10
+                         && ahb_hwrite === 1'b1 && ahb_haddr === REG_CTRL));
+                @(posedge hclk);
+                @(posedge clk);
+                @(negedge clk);
+                reference = cycle;
+                raise_bist_start(reference + planned - start_latency, started);
+                stream_stop = 1;
+                feed_stop   = 1;
+                ahb_wait(tag);
+                if (result_error[tag % RESULT_SLOTS]) fail("the CTRL write that clears FREEZE ended with ERROR");
+            end
+        join
+        feed_stop = 0;
+    endtask
+
+    // Case 16. A trigger pending in a freeze when BIST starts is cleared. The start is placed on
+    // each edge from two before to two after edge 1 of the release, with samples draining. Up to
+    // edge 1 processing has not run since the trigger, so no update may start. At edge 2 the first
+    // running cycle and the start coincide and either outcome is accepted. Later the update must
+    // start, and BIST aborts it. An update that BIST aborts at the end shows the next number.
+    task automatic run_review_case16();
+        int          offsets [5] = '{-2, -1, 0, 1, 2};
+        string       where;
+        longint      raise;
+        longint      reference;
+        longint      started;
+        int          number;
+        int          closing_before;
+
+        counter_test_start();
+        bist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_start = 1'b0;
+        finish_bist("first BIST");
+
+        // Start latency, from the fall of bist_done
+        raise = cycle + 2;
+        raise_bist_start(raise, started);
+        start_latency = int'(started - raise);
+        finish_bist("second BIST");
+        number = 0;
+
+        foreach (offsets[i]) begin
+            where = $sformatf("BIST started %0d edges after edge 1 of the freeze release", offsets[i]);
+
+            // Trigger of frame 63 pending in the freeze
+            offer_frame_end();
+            while (frames < 63) offer_frame_end();
+            set_freeze(1);
+            offer_frame_end();
+            repeat (8) @(negedge clk);
+            field_expect({where, ", trigger pending"}, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h0, 32'h100);
+            counter_write(REG_STATUS, 32'h1F);
+            counter_write(REG_IRQ_STATUS, 32'h7);
+
+            // A closing record is allowed for, so that its absence or presence is told below
+            expected_words++;
+            detections[expected_words - 1] = {1'b1, 2'b00, 1'b1, 12'd0, 16'(number)};
+            masks[expected_words - 1]      = 32'h9FFF_FFFF;
+            closing_before = closing_received;
+
+            release_with_bist(RELEASE_EDGE + offsets[i], reference, started);
+            if (started - reference != RELEASE_EDGE + offsets[i]) begin
+                fail($sformatf("%s: BIST started %0d edges after the CTRL write, planned %0d", where,
+                               started - reference, RELEASE_EDGE + offsets[i]));
+            end
+            finish_bist(where);
+
+            if (closing_received > closing_before) begin
+                if (offsets[i] <= 0) begin
+                    fail($sformatf("%s: the trigger pending at the start was taken as update %0d and aborted",
+                                   where, number));
+                end
+                note($sformatf("%s: update %0d taken and aborted", where, number));
+                number++;
+                closing_expected++;
+                aborts_expected++;
+            end else begin
+                if (offsets[i] >= 2) begin
+                    fail($sformatf("%s: no update although processing ran before the start", where));
+                end
+                note($sformatf("%s: trigger cleared", where));
+                expected_words--;
+            end
+            if (offsets[i] <= 0) begin
+                field_expect({where, ", after BIST"}, "STATUS.OVERRUN", REG_STATUS, 32'h0, 32'h2);
+            end
+            field_expect({where, ", after BIST"}, "BIST_STATUS aborts", REG_BIST_STATUS, aborts_expected << 16,
+                         32'hFFFF_0000);
+            field_expect({where, ", after BIST"}, "UPDATE_COUNT", REG_UPDATE_COUNT, closing_expected);
+            field_expect({where, ", after BIST"}, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h0, 32'h100);
+        end
+
+        // Next update number, from an update that BIST aborts
+        where = "update after the sweep";
+        offer_frame_end();
+        while (frames < 64) offer_frame_end();
+        repeat (8) @(negedge clk);
+        field_expect(where, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h100, 32'h100);
+        expected_words++;
+        detections[expected_words - 1] = {1'b1, 2'b00, 1'b1, 12'd0, 16'(number)};
+        masks[expected_words - 1]      = 32'h9FFF_FFFF;
+        closing_expected++;
+        aborts_expected++;
+        bist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_start = 1'b0;
+        finish_bist(where);
+        if (words_received != expected_words) begin
+            fail($sformatf("%s: %0d closing records, expected %0d", where, words_received, expected_words));
+        end
+        field_expect(where, "BIST_STATUS aborts", REG_BIST_STATUS, aborts_expected << 16, 32'hFFFF_0000);
+        field_expect(where, "UPDATE_COUNT", REG_UPDATE_COUNT, closing_expected);
+    endtask
+
+    // Case 17. Update 0 runs when UPDATE_EVERY changes from 64 to 4 eight samples before the end of
+    // frame 67, so frame 67 triggers while the residue is rebuilt. BIST starts after its last
+    // sample. The frame ended during the update, so its trigger is dropped and counted, BIST
+    // aborts update 0, and no update starts after BIST.
+    task automatic run_review_case17();
+        string where;
+        int    tag;
+        where = "frame 67 ended in update 0, BIST after its last sample";
+        counter_test_start();
+        counter_write(REG_UPDATE_EVERY, 32'd64);
+        offer_frame_end();
+        while (frames < 64) offer_frame_end();
+        repeat (4) @(negedge clk);
+        field_expect({where, ", before"}, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h100, 32'h100);
+        while (frames < 67) offer_frame_end();
+
+        // The write is issued eight samples before the frame end and completes before it
+        for (int i = 0; i < 72; i++) offer_sample(2'(i % 4), 5'(i / 4), 32'd0);
+        tag = ahb_post(1, REG_UPDATE_EVERY, 32'd4);
+        register_model[REG_UPDATE_EVERY[6:2]] = 32'd4;
+        update_every = 4;
+        for (int i = 72; i < 79; i++) offer_sample(2'(i % 4), 5'(i / 4), 32'd0);
+        ahb_wait(tag);
+        if (result_error[tag % RESULT_SLOTS]) fail($sformatf("%s: the UPDATE_EVERY write ended with ERROR", where));
+        @(negedge clk);
+        offer_frame_end();
+        if (frames != 68 || triggers_dropped != 1) begin
+            fail($sformatf("%s: %0d frames and %0d dropped triggers in the bench model, expected 68 and 1", where,
+                           frames, triggers_dropped));
+        end
+
+        expected_words = 1;
+        detections[0]  = 32'h9000_0000;
+        masks[0]       = 32'h9FFF_FFFF;
+        closing_expected++;
+        aborts_expected++;
+        bist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_start = 1'b0;
+        finish_bist(where);
+        if (words_received != 1) fail($sformatf("%s: %0d closing records, expected 1", where, words_received));
+
+        field_expect({where, ", after BIST"}, "TRIGGER_DROP_COUNT", REG_TRIGGER_DROP, triggers_dropped);
+        field_expect({where, ", after BIST"}, "STATUS.TRIGGER_DROP", REG_STATUS, 32'h8, 32'h8);
+        field_expect({where, ", after BIST"}, "BIST_STATUS aborts", REG_BIST_STATUS, aborts_expected << 16,
+                     32'hFFFF_0000);
+        field_expect({where, ", after BIST"}, "UPDATE_COUNT", REG_UPDATE_COUNT, closing_expected);
+        repeat (500) @(negedge clk);
+        field_expect({where, ", after BIST"}, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h0, 32'h100);
+        if (words_received != 1) fail($sformatf("%s: %0d words after BIST, expected none", where, words_received - 1));
+    endtask
+
 `ifdef RSP_TB_SCAN_STATE
     // Design review case 13. A scan load can leave the power-map port flags power_map_ren and
     // port_ahb_read set with power_map_men clear. Both hold one-cycle pulses, so their gate is open
@@ -2172,6 +2408,8 @@ module rsp_tb;
             "hold_counters":  run_hold_counters();
             "bist_counters":  run_bist_counters();
             "reset_counters": run_reset_counters();
+            "review_case16":  run_review_case16();
+            "review_case17":  run_review_case17();
 `ifdef RSP_TB_SCAN_STATE
             "scan_state":     run_scan_state();
 `endif
