@@ -321,3 +321,21 @@ The review also found the specification silent on whether a trigger
 arriving during BIST counts as a drop, and on the one running cycle that
 the abort override leaves under a freeze after the restart edge, which is
 harmless only because no trigger can be pending in it.
+
+Writing the two tests settled the edge of case 16 more closely. Where BIST
+starts on the edge at which the hold replicas take the release, the trigger
+is pending when BIST starts, so section 10.2 (step 1) and section 7 of the
+interface document, which clear it, decide, and section 5.4's first running
+cycle comes after the clear. Sections 5.4 and 10.2 conflict only one edge
+later, where the first running cycle and the start fall on the same edge.
+``review_case16`` accepts either outcome on that edge and expects the take
+two edges later. The test's edge count rests on the bus bridge and
+``bist_start`` synchronizer latencies of the current RTL, which the
+specification does not give, so a change there makes its last sweep point
+fail.
+
+One variant of case 17 is not covered by its fix and has no test. It was
+found by reading the RTL with the fix applied, not by simulation. Under a
+freeze with frame 63's trigger pending, the trigger of frame 67 is a drop
+that section 5.4 counts, but ``ingest_stop`` clears the pending flag before
+the delayed trigger arrives, so the count is still lost.
