@@ -192,22 +192,23 @@ the layout. The two own checks that fail there gave the findings below.
 |       | 0.117 ns), so the read margin of section 6   |          | (section 8).                             |                                      |
 |       | was 0.28 ns smaller than planned.            |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| 12    | Section 6 asks that every ``A_DOUT`` bit be  | medium   | Open. One capture register per bit,      | The capture item of                  |
-|       | captured by a flop within 30 um of its pin   |          | shared by the BIST collar, the save      | ``scripts/check_floorplan.py``,      |
-|       | with no logic between, but the RTL gives     |          | registers and the processing capture,    | which fails (pending row             |
-|       | each bit two scan flops (the BIST collar's   |          | is an RTL change to the SRAM wrappers    | ``capture``).                        |
-|       | read register and the processing capture),   |          | and ``rsp_map`` and needs a review of    |                                      |
-|       | and the power map four and the multiplexer   |          | its own.                                 |                                      |
-|       | of section 5.3. By                           |          |                                          |                                      |
-|       | ``scripts/capture_capacity.py``, at most     |          |                                          |                                      |
-|       | 138 flops of 16.8 um fit within 30 um of     |          |                                          |                                      |
-|       | the 64 pins of a 512x64 SRAM outside its     |          |                                          |                                      |
-|       | 20 um halo: two a bit (128) fill that band   |          |                                          |                                      |
-|       | and leave no way to the input pins on the    |          |                                          |                                      |
-|       | same edge (the placement hook of run 09      |          |                                          |                                      |
-|       | overflowed global routing), and the power    |          |                                          |                                      |
-|       | map's four (256) and its multiplexer cannot  |          |                                          |                                      |
-|       | meet the target at all.                      |          |                                          |                                      |
+| 12    | Section 6 asks that every ``A_DOUT`` bit be  | medium   | Open. A register per bit in each         | The capture item of                  |
+|       | captured by a flop within 30 um of its pin   |          | wrapper, loaded after every read and     | ``scripts/check_floorplan.py``,      |
+|       | with no logic between, but the RTL gives     |          | read by the BIST compare and by          | which fails (pending row             |
+|       | each bit two scan flops (the BIST collar's   |          | processing, does not keep the timing of  | ``capture``). A trial of the shared  |
+|       | read register and the processing capture),   |          | ``rsp_fft``. Its history and workspace   | register failed ``freeze_map`` on    |
+|       | and the power map four and the multiplexer   |          | reads are two running cycles apart and   | wrong detection words with either    |
+|       | of section 5.3. By                           |          | each word is used four running cycles    | ``rsp_history`` or ``rsp_fft``       |
+|       | ``scripts/capture_capacity.py``, at most     |          | after its read, so a hold or a history   | reading it, while ``workload``,      |
+|       | 138 flops of 16.8 um fit within 30 um of     |          | stall puts the next word into the        | ``bist``, ``bist_counters`` and      |
+|       | the 64 pins of a 512x64 SRAM outside its     |          | register before the last one is used. At | ``bist_fault`` passed.               |
+|       | 20 um halo: two a bit (128) fill that band   |          | a hold ``rsp_map`` can have three CFAR   |                                      |
+|       | and leave no way to the input pins on the    |          | words waiting, of which the register     |                                      |
+|       | same edge (the placement hook of run 09      |          | keeps one. Each of ``rsp_history``,      |                                      |
+|       | overflowed global routing), and the power    |          | ``rsp_fft`` and ``rsp_map`` would need   |                                      |
+|       | map's four (256) and its multiplexer cannot  |          | its waiting words saved from the wrapper |                                      |
+|       | meet the target at all.                      |          | register, and the change needs a review  |                                      |
+|       |                                              |          | of its own.                              |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
 5 Review of the Control-Register Clock Gates
