@@ -34,5 +34,6 @@ area. A dash marks a figure that the stage does not give.
    17   Release 1.2, 70a09db         sign-off     +0.148   0.000    0.056    0         0      1,218,825
    18   Case 15 fix, b279eeb         GDS          -0.019   -0.019   0.072    0         \-     \-
    19   ECO on run 18, 3ed0dd5       GDS          +0.050   0.000    0.073    \-        \-     \-
+   20   make signoff, 3ed0dd5        sign-off     +0.056   0.000    0.077    0         open   \-
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
