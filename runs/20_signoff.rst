@@ -16,12 +16,23 @@ the exit report.
 Sign-off
 --------
 
-Every group of ``signoff run`` but DRC passed: design, size, structure,
-placement, antenna, crossings, equivalence, grid, parasitics, electrical,
-slack (42 of 42), corners, bench (16 of 16), macros, coverage, exceptions,
-clocks (16 of 16), constrained, sdc, routing, power, gatesim (24 of 24),
-mutants, rtl, LVS and IR. DRC had run for 4.5 hours, on the latch-up part
-of the deck, when this record was written, so the run has no verdict yet.
+``signoff run`` ended in ``SIGNOFF FAIL`` on one item of the ``record``
+check, after 28 groups passed, DRC among them (18,309 s, 3 of 3 items)::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail excepted_endpoints: 2612, recorded as 2614 (within 0.02)
+    SIGNOFF FAIL rsp (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The layout passed every design check: slack (42 of 42), clocks (16 of 16),
+electrical, bench (16 of 16), gatesim (24 of 24), mutants, coverage,
+equivalence, the register comparison with the RTL, LVS, IR, antenna and
+DRC. The failure is the project's own record. runs/signoff.csv still held
+the figures of release 1.2, and the exceptions of this layout (netlist of
+b279eeb, ECO of 3ed0dd5) cover two endpoints fewer. Which two was not
+looked up. The file was not renewed with ``signoff run --record`` after
+the RTL change. It was renewed after the run,
+from the same layout, and the full ``make signoff`` has not been repeated
+with it.
 
 The worst path of each mode and corner is given below, from sign-off's
 timing reports.
@@ -81,8 +92,7 @@ design review, case 12.
 Not run or not checked
 ----------------------
 
-DRC density was not checked. The full DRC had not ended when this record
-was written. No ATPG was run, so scan fault coverage is
+DRC density was not checked. No ATPG was run, so scan fault coverage is
 not known. The lock check was not applicable, because the clone had no
 locked copy beside it. The later commits on main (tests of design review
 cases 16 and 17 outside the sign-off bench, documents and the text of the
