@@ -31,8 +31,30 @@ the figures of release 1.2, and the exceptions of this layout (netlist of
 b279eeb, ECO of 3ed0dd5) cover two endpoints fewer. Which two was not
 looked up. The file was not renewed with ``signoff run --record`` after
 the RTL change. It was renewed after the run,
-from the same layout, and the full ``make signoff`` has not been repeated
-with it.
+from the same layout, with ``signoff run --record`` on the timing groups
+and then on the design, size, placement, routing and power groups, and the
+full ``make signoff`` has not been repeated with it. The second run's
+``goals`` item failed only because it had no bench figures, and its record
+item wrote the figures below.
+
+.. table:: Figures renewed in runs/signoff.csv
+
+   ======================  ===========  ===========
+   Figure                  Release 1.2  Run 20
+   ======================  ===========  ===========
+   setup slack (ns)        +0.148       +0.056
+   hold slack (ns)         +0.056       +0.077
+   excepted endpoints      2,614        2,612
+   timed endpoints         46,960       46,959
+   synthesized cells       45,427       45,842
+   cell area (um2)         1,218,830    1,234,120
+   wire length (um)        3,359,340    3,372,850
+   power (mW)              16.476       16.453
+   ======================  ===========  ===========
+
+The synthesized netlist of b279eeb has 415 cells more than that of
+release 1.2 for a change of two lines in ``rsp_ingest``. The cause was not
+looked into.
 
 The worst path of each mode and corner is given below, from sign-off's
 timing reports.

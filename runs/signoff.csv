@@ -4,7 +4,7 @@ rsp,bench_cycles,154958
 rsp,bench_power_from_ns,109299
 rsp,bench_power_to_ns,449723
 rsp,bench_update_cycles,43257
-rsp,cell_area_um2,1.21883e+06
+rsp,cell_area_um2,1.23412e+06
 rsp,core_area_um2,3.8217e+06
 rsp,die_area_um2,3.94338e+06
 rsp,die_aspect,1.39997
@@ -13,8 +13,8 @@ rsp,exceptions,11
 rsp,hold_slack_ns,0.076825
 rsp,max_delays_ns,26.4212
 rsp,period_ns,8.5106
-rsp,power_mw,16.476
+rsp,power_mw,16.4528
 rsp,setup_slack_ns,0.055944
-rsp,synth_cells,45427
+rsp,synth_cells,45842
 rsp,timed_endpoints,46959
-rsp,wire_length_um,3.35934e+06
+rsp,wire_length_um,3.37285e+06
