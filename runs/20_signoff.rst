@@ -87,9 +87,11 @@ runs 17 and 19.
 Own checks
 ----------
 
-The own checks and the model check were also run on a copy of the same
-build folder at 46a9d8f, whose flow files equal those of 3ed0dd5, while
-sign-off ran. Their results are given below.
+The own checks, the views with their model check and the exit report ran
+after ``signoff run`` inside ``make signoff``, which exited with status 2
+(the record and the capture target). The same checks had also run on a
+copy of the build folder at 46a9d8f, whose flow files equal those of
+3ed0dd5, with the same results. They are given below.
 
 .. table:: Own checks on the run 20 layout
 
