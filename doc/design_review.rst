@@ -211,6 +211,14 @@ the layout. The two own checks that fail there gave the findings below.
 |       |                                              |          | of its own.                              |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
+A fourth attempt at case 12 (run 22) lets the BIST compare read the
+processing capture register of each SRAM instead of a register of its own,
+so that history, workspace and background have one flop per bit, and packs
+those flops beside their pins by a placement hook. In a trial through
+global routing, seven SRAMs came to 26.1 to 28.5 um with no overflow, and
+the power map to 43.6 um with its three flops and a NAND gate per bit. The
+change has not had its own review and is not in the RTL.
+
 5 Review of the Control-Register Clock Gates
 ============================================
 
@@ -294,28 +302,23 @@ that fails on the current RTL.
 |       | runs.                                        |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | 16    | The sequencer can still take a trigger in    | minor    | Open. Masking the take with              | ``review_case16``                    |
-|       | the first STOP cycle, because                |          | ``ingest_stop`` would close it. Sections | (``tests/review_cases.sh``, not in   |
-|       | ``ingest_stop`` is registered and the take   |          | 5.4 and 10.2 of the specification        | the sign-off bench) starts BIST on   |
-|       | does not look at it. The update is numbered, |          | disagree at this edge, and the choice is | each edge from two before to two     |
-|       | aborted and counted in ``BIST_STATUS``, and  |          | to be made there first.                  | after the replica edge of a freeze   |
-|       | with samples draining it can set             |          |                                          | release, with samples draining. It   |
-|       | ``STATUS.OVERRUN``.                          |          |                                          | fails on the current RTL, where a    |
-|       |                                              |          |                                          | start on the replica edge gives      |
-|       |                                              |          |                                          | update number 0, one BIST abort and  |
-|       |                                              |          |                                          | ``STATUS.OVERRUN``, and passes with  |
-|       |                                              |          |                                          | the take masked by ``ingest_stop``.  |
+|       | the first STOP cycle, because                |          | ``ingest_stop`` closes it. The           | (``tests/review_cases.sh``, not in   |
+|       | ``ingest_stop`` is registered and the take   |          | specification is to say that BIST entry  | the sign-off bench) starts BIST on   |
+|       | does not look at it. The update is numbered, |          | takes precedence from the first          | each edge from two before to two     |
+|       | aborted and counted in ``BIST_STATUS``, and  |          | ``STATUS.BIST_BUSY`` cycle. The fix and  | after the replica edge of a freeze   |
+|       | with samples draining it can set             |          | its review wait for a layout of their    | release, with samples draining. It   |
+|       | ``STATUS.OVERRUN``.                          |          | own.                                     | fails on this RTL (update 0 taken    |
+|       |                                              |          |                                          | and aborted).                        |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| 17    | ``ingest_idle`` does not wait for the        | minor    | Open. Adding the tracker's activity and  | ``review_case17``                    |
-|       | trigger tracker. A frame end held behind a   |          | ``trigger_delay`` to ``ingest_idle``     | (``tests/review_cases.sh``, not in   |
-|       | residue rebuild can deliver its trigger      |          | would make STOP wait for it (about 36    | the sign-off bench) writes           |
-|       | after the abort, where it is dropped without |          | cycles at most).                         | ``UPDATE_EVERY`` eight samples       |
-|       | a count, although the frame ended before     |          |                                          | before the end of frame 67 while     |
-|       | BIST started.                                |          |                                          | update 0 runs and starts BIST after  |
-|       |                                              |          |                                          | its last sample. It fails on the     |
-|       |                                              |          |                                          | current RTL (``TRIGGER_DROP_COUNT``  |
-|       |                                              |          |                                          | reads 0, expected 1) and passes with |
-|       |                                              |          |                                          | the tracker and ``trigger_delay`` in |
-|       |                                              |          |                                          | ``ingest_idle``.                     |
+| 17    | ``ingest_idle`` does not wait for the        | minor    | Open. ``ingest_idle`` must wait for      | ``review_case17`` and                |
+|       | trigger tracker. A frame end held behind a   |          | frames queued behind a residue rebuild   | ``review_case17b``                   |
+|       | residue rebuild can deliver its trigger      |          | and for their triggers, and a pending    | (``tests/review_cases.sh``). Both    |
+|       | after the abort, where it is dropped without |          | trigger must stay pending until the      | fail on this RTL                     |
+|       | a count, although the frame ended before     |          | drain ends, so that a trigger arriving   | (``TRIGGER_DROP_COUNT`` reads 0,     |
+|       | BIST started. Under a freeze with a trigger  |          | in the drain is a counted drop. The fix  | expected 1). ``review_case17b`` is   |
+|       | pending the count is lost too, because       |          | waits with that of case 16.              | the variant under a freeze with      |
+|       | ``ingest_stop`` clears the pending flag at   |          |                                          | frame 63's trigger pending.          |
+|       | once.                                        |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 
 The review also found the specification silent on whether a trigger
@@ -335,8 +338,31 @@ two edges later. The test's edge count rests on the bus bridge and
 specification does not give, so a change there makes its last sweep point
 fail.
 
-One variant of case 17 is not covered by its fix and has no test. It was
-found by reading the RTL with the fix applied, not by simulation. Under a
-freeze with frame 63's trigger pending, the trigger of frame 67 is a drop
-that section 5.4 counts, but ``ingest_stop`` clears the pending flag before
-the delayed trigger arrives, so the count is still lost.
+7 Findings of the Hold Edge Test
+================================
+
+The bench test ``hold_sram_reads`` was written from sections 5.1 and 5.3
+of the specification by an author other than that of the RTL. It raises
+``CTRL.FREEZE`` at eight points of the first workload update (history
+reads, butterfly stages and map writes), reads the power map over AHB
+during each hold, and counts processing accesses of every SRAM macro. By
+section 5.1 the macro must see none from the edge after the last running
+edge until the release. It also compares detections, map and registers with
+the model's reference. It reads the ``CTRL.FREEZE`` flop inside the design,
+so it builds only with ``RSP_TB_HOLD_EDGES`` and runs in
+``tests/review_cases.sh``, outside the sign-off bench.
+
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+| Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
++=======+==============================================+==========+==========================================+======================================+
+| 20    | Each hold gives one more processing access   | medium   | Open. The SRAM port registers of         | ``hold_sram_reads``, which fails     |
+|       | on the first held edge (edge 2), for example |          | ``rsp_history``, ``rsp_fft`` and         | on this RTL with                     |
+|       | a ``history0`` read at address 112. The port |          | ``rsp_map`` load the last running        | ``1 processing SRAM accesses on      |
+|       | registers take the request of the last       |          | edge's request, so the macro acts one    | edge 2`` in every hold and none from |
+|       | running edge at edge 1, so the macro acts at |          | edge later. Meeting the requirement      | edge 3 on. Detections, map and       |
+|       | edge 2 and the enable falls there, against   |          | needs the enables driven one edge        | registers match the reference. With  |
+|       | section 5.1. Results stay right, because     |          | earlier or gated by ``run`` with the     | the FFT replica moved one edge late  |
+|       | reads of one SRAM never fall on consecutive  |          | capture moved, which changes the read    | it also reports an access from edge  |
+|       | edges and ``dout`` keeps the word through    |          | timing of three units. Section 5.1 stays | 3 on.                                |
+|       | the hold (found by reading).                 |          | as the requirement states it.            |                                      |
++-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

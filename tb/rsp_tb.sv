@@ -2304,6 +2304,354 @@ module rsp_tb;
         if (words_received != 1) fail($sformatf("%s: %0d words after BIST, expected none", where, words_received - 1));
     endtask
 
+    // First clk edge after the hclk edge that takes the address phase of a write to the address
+    task automatic address_phase_edge(logic [12:0] address, output longint found);
+        do @(posedge hclk);
+        while (!(ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1
+                 && ahb_hwrite === 1'b1 && ahb_haddr === address));
+        @(posedge clk);
+        @(negedge clk);
+        found = cycle;
+    endtask
+
+    // Case 17 under a freeze. The trigger of frame 63 is pending with no update, and UPDATE_EVERY
+    // goes from 64 to 4 eight samples before the end of frame 67, so frame 67 triggers late, behind
+    // the residue rebuild. BIST starts after its last sample and the trigger arrives in entry step 1,
+    // where it is dropped and counted. The pending trigger is cleared without a count and starts no
+    // update, so the first update after BIST and the release is number 0.
+    task automatic run_review_case17b();
+        string  where;
+        int     tag;
+        longint written;
+        longint frame_end;
+        longint started;
+
+        where = "frame 67 ended in a freeze with frame 63 pending, BIST after its last sample";
+        counter_test_start();
+
+        // bist_done must be high before, so that its fall marks the start edge
+        bist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_start = 1'b0;
+        finish_bist("first BIST");
+
+        // Trigger of frame 63 pending in the freeze, frames 64 to 66 without a trigger
+        counter_write(REG_UPDATE_EVERY, 32'd64);
+        offer_frame_end();
+        while (frames < 63) offer_frame_end();
+        set_freeze(1);
+        offer_frame_end();
+        while (frames < 67) offer_frame_end();
+        repeat (8) @(negedge clk);
+        field_expect({where, ", before"}, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h0, 32'h100);
+        counters_expect({where, ", before"});
+        status_expect({where, ", before"}, 32'h801, 3'b100, 32'h1FFF);
+
+        // Frame 67, with the write issued eight samples before its end and complete before it
+        for (int i = 0; i < 72; i++) offer_sample(2'(i % 4), 5'(i / 4), 32'd0);
+        tag = ahb_post(1, REG_UPDATE_EVERY, 32'd4);
+        register_model[REG_UPDATE_EVERY[6:2]] = 32'd4;
+        update_every = 4;
+        fork
+            address_phase_edge(REG_UPDATE_EVERY, written);
+            for (int i = 72; i < 79; i++) offer_sample(2'(i % 4), 5'(i / 4), 32'd0);
+        join
+        ahb_wait(tag);
+        if (result_error[tag % RESULT_SLOTS]) fail($sformatf("%s: the UPDATE_EVERY write ended with ERROR", where));
+        @(negedge clk);
+        offer_frame_end();
+        frame_end = cycle;
+        raise_bist_start(cycle, started);
+        if (frames != 68 || triggers_dropped != 1) begin
+            fail($sformatf("%s: %0d frames and %0d dropped triggers in the bench model, expected 68 and 1", where,
+                           frames, triggers_dropped));
+        end
+
+        // The rebuild alone keeps the trigger at least 34 edges behind the address phase of the write.
+        // A later start could let it arrive before BIST as an ordinary drop, which misses the case.
+        note($sformatf("%s: address phase at edge %0d, frame end at %0d, BIST start at %0d", where,
+                       written, frame_end, started));
+        if (started - written > 32) begin
+            fail($sformatf("%s: BIST started %0d edges after the address phase of the UPDATE_EVERY write, so the trigger may come before it",
+                           where, started - written));
+        end
+
+        finish_bist(where);
+        if (words_received != 0) fail($sformatf("%s: %0d detection words, expected none", where, words_received));
+        field_expect({where, ", after BIST"}, "TRIGGER_DROP_COUNT", REG_TRIGGER_DROP, triggers_dropped);
+        field_expect({where, ", after BIST"}, "STATUS.TRIGGER_DROP", REG_STATUS, 32'h8, 32'h8);
+        field_expect({where, ", after BIST"}, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h0, 32'h100);
+        counters_expect({where, ", after BIST"});
+
+        // The cleared trigger starts nothing at the release
+        set_freeze(0);
+        repeat (200) @(negedge clk);
+        field_expect({where, ", after the release"}, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h0, 32'h100);
+        if (words_received != 0) fail($sformatf("%s: %0d detection words after the release, expected none", where,
+                                                words_received));
+
+        // Next update, aborted by BIST for its closing record
+        where = "first update after BIST";
+        offer_frame_end();
+        while (frames < 64) offer_frame_end();
+        repeat (8) @(negedge clk);
+        field_expect(where, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h100, 32'h100);
+        expected_words = 1;
+        detections[0]  = 32'h9000_0000;
+        masks[0]       = 32'h9FFF_FFFF;
+        closing_expected++;
+        aborts_expected++;
+        bist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_start = 1'b0;
+        finish_bist(where);
+        if (words_received != 1) fail($sformatf("%s: %0d closing records, expected 1", where, words_received));
+        counters_expect(where, -1);
+    endtask
+
+`ifdef RSP_TB_HOLD_EDGES
+    // ========================================================================
+    // SRAM accesses in a processing hold
+    // ========================================================================
+
+    // Edges are counted from the hold request. The CTRL.FREEZE flop changes at edge -1, the request
+    // at edge 0 and the replicas at edge 1, the last running edge. A read issued at edge t is the one
+    // that the macro takes with men high at edge t, so a processing access may fall on macro edge 1
+    // and none may fall on edge 2 or later. At the release the replicas rise at edge 1', and the
+    // macros may see processing again from edge 2'. Release edges carry a prime.
+    // No port shows the edge at which a bridge write lands, so the test reads the CTRL.FREEZE flop
+    // inside the design. The sign-off bench also runs on the netlist, so the test is built only with
+    // +define+RSP_TB_HOLD_EDGES.
+
+    localparam int FIRST_HELD_EDGE = 2;
+    localparam int HISTORY_READ    = 0;
+    localparam int WORKSPACE       = 1;
+    localparam int MAP_WRITE       = 2;
+
+    string   kind_names [3]  = '{"history read", "workspace access", "map write"};
+    string   macro_names [8] = '{"history0", "history1", "history2", "history3", "history4",
+                                 "workspace", "background", "power_map"};
+    int      holds_caught [3] = '{default: 0};
+    longint  latency_sum      = 0;
+    int      latency_count    = 0;
+
+    function automatic int access_kind(access_t access);
+        if (access.macro <= 4 && access.read) return HISTORY_READ;
+        if (access.macro == 5) return WORKSPACE;
+        if (access.macro == 7 && access.write) return MAP_WRITE;
+        return -1;
+    endfunction
+
+    // History writes and the background belong to ingest, and power-map reads above the processing
+    // words are the test's own AHB reads
+    function automatic bit processing_access(access_t access);
+        if (access.macro <= 4) return access.read;
+        if (access.macro == 5) return 1;
+        if (access.macro == 7) return !(access.read && !access.write && access.address >= MAP_WORDS);
+        return 0;
+    endfunction
+
+    function automatic longint edges_between(realtime from, realtime to);
+        return longint'($floor((to - from) / clock_period_ns + 0.5));
+    endfunction
+
+    // One hold raised after the delay and kept for the length in cycles, with an AHB read of a map
+    // word that processing never uses
+    task automatic hold_once(int number, string what, int delay, int length);
+        logic [31:0] control;
+        realtime     posted;
+        realtime     raised;
+        realtime     released;
+        int          tags [2];
+        int          word;
+        int          raise_edge;
+        int          release_edge;
+        int          kind;
+        int          at_first;
+        int          later;
+        int          served;
+        int          last_before [3];
+        int          first_after [3];
+        longint      latency;
+        string       first_bad;
+        string       operation;
+        string       summary;
+
+        repeat (delay) @(negedge clk);
+        access_log.delete();
+        posted  = $realtime;
+        control = register_model[REG_CTRL[6:2]];
+        control[CTRL_FREEZE] = 1'b1;
+        fork
+            reg_write(REG_CTRL, control);
+            begin
+                @(posedge dut.freeze);
+                raised = $realtime;
+            end
+        join
+        latency = edges_between(posted, raised - clock_period_ns / 2.0) + 1;
+        latency_sum += latency;
+        latency_count++;
+
+        word    = MAP_WORDS + number;
+        tags[0] = ahb_post(0, MAP_BASE + 13'(8 * word), 32'd0);
+        tags[1] = ahb_post(0, MAP_BASE + 13'(8 * word + 4), 32'd0, 3'b010, 0, 1);
+        ahb_wait(tags[0]);
+        ahb_wait(tags[1]);
+        if (result_error[tags[0] % RESULT_SLOTS] || result_error[tags[1] % RESULT_SLOTS]) begin
+            fail($sformatf("hold %0d (%s): map read of word %0d ended with ERROR", number, what, word));
+        end
+        while ($realtime < raised + length * clock_period_ns) @(negedge clk);
+
+        control[CTRL_FREEZE] = 1'b0;
+        fork
+            reg_write(REG_CTRL, control);
+            begin
+                @(negedge dut.freeze);
+                released = $realtime;
+            end
+        join
+        repeat (12) @(negedge clk);
+
+        // Accesses before, inside and after the held window
+        at_first  = 0;
+        later     = 0;
+        served    = 0;
+        first_bad = "";
+        foreach (last_before[k]) last_before[k] = -1_000_000;
+        foreach (first_after[k]) first_after[k] = 1_000_000;
+        foreach (access_log[i]) begin
+            raise_edge   = int'(edges_between(raised, access_log[i].at)) - 1;
+            release_edge = int'(edges_between(released, access_log[i].at)) - 1;
+            kind         = access_kind(access_log[i]);
+            if (raise_edge >= FIRST_HELD_EDGE && release_edge < FIRST_HELD_EDGE) begin
+                if (access_log[i].macro == 7 && access_log[i].read && access_log[i].address == word) served++;
+                if (processing_access(access_log[i])) begin
+                    if (raise_edge == FIRST_HELD_EDGE) at_first++;
+                    else later++;
+                    if (first_bad == "") begin
+                        operation = "read";
+                        if (access_log[i].write) operation = "write";
+                        first_bad = $sformatf("%s %s at address %0d on edge %0d",
+                                              macro_names[access_log[i].macro], operation,
+                                              access_log[i].address, raise_edge);
+                    end
+                end
+            end else if (raise_edge < FIRST_HELD_EDGE) begin
+                if (kind >= 0) last_before[kind] = raise_edge;
+            end else if (kind >= 0 && first_after[kind] == 1_000_000) begin
+                first_after[kind] = release_edge;
+            end
+        end
+
+        // A kind is caught held when it is due again within four edges of the release
+        summary = "";
+        for (int k = 0; k < 3; k++) begin
+            if (first_after[k] - FIRST_HELD_EDGE < 4) holds_caught[k]++;
+            summary = {summary, $sformatf(", %s last at edge %0d, again at edge %0d'", kind_names[k],
+                                          last_before[k], first_after[k])};
+        end
+        note($sformatf("hold %0d (%s): FREEZE %0d edges after the post, %0d edges held%s", number, what,
+                       latency, edges_between(raised, released), summary));
+
+        if (at_first + later > 0) begin
+            fail($sformatf("hold %0d (%s): %0d processing SRAM accesses on edge %0d and %0d from edge %0d to edge %0d', first %s",
+                           number, what, at_first, FIRST_HELD_EDGE, later, FIRST_HELD_EDGE + 1, FIRST_HELD_EDGE - 1,
+                           first_bad));
+        end
+        if (served == 0) fail($sformatf("hold %0d (%s): the AHB read of map word %0d was not served in the hold",
+                                         number, what, word));
+    endtask
+
+    function automatic realtime latest_history_read();
+        realtime last;
+        last = 0;
+        for (int b = 0; b < 5; b++) if (last_read_time[b] > last) last = last_read_time[b];
+        return last;
+    endfunction
+
+    // Next history read after a pause of at least the given cycles
+    task automatic wait_history_burst(int pause);
+        realtime previous;
+        realtime last;
+        previous = latest_history_read();
+        forever begin
+            @(negedge clk);
+            last = latest_history_read();
+            if (last != previous) begin
+                if (last - previous >= pause * clock_period_ns) break;
+                previous = last;
+            end
+        end
+    endtask
+
+    // Workspace in use with no history read for the given cycles, which is a butterfly stage
+    task automatic wait_butterflies(int pause);
+        realtime recent;
+        forever begin
+            @(negedge clk);
+            recent = $realtime - 2 * clock_period_ns;
+            if ((last_read_time[5] > recent || last_write_time[5] > recent)
+                && latest_history_read() < $realtime - pause * clock_period_ns) break;
+        end
+    endtask
+
+    // Lower word of the next map pair, as a time
+    task automatic wait_map_pair(output realtime at);
+        realtime seen;
+        seen = last_write_time[7];
+        while (last_write_time[7] == seen || last_write_time[7] - seen < 10 * clock_period_ns) @(negedge clk);
+        at = last_write_time[7];
+    endtask
+
+    // Holds in FFT loads, in butterfly stages and at map writes. The map holds aim the FREEZE edge a few
+    // edges before the next pair, from the pair interval and the mean write latency so far.
+    task automatic run_hold_sram_reads();
+        realtime first_pair;
+        realtime second_pair;
+        realtime aim;
+        int      number;
+
+        start_run("workload");
+        ready_mode    = READY_RANDOM;
+        access_log_on = 1;
+        start_feed();
+        while (triggers == 0) @(negedge clk);
+        number = 0;
+
+        wait_history_burst(30);
+        hold_once(++number, "FFT load from history", 0, 300);
+        wait_history_burst(30);
+        hold_once(++number, "FFT load from history", 40, 340);
+        wait_butterflies(30);
+        hold_once(++number, "FFT butterflies", 0, 260);
+        wait_butterflies(30);
+        hold_once(++number, "FFT butterflies", 100, 380);
+
+        for (int j = 0; j < 4; j++) begin
+            wait_map_pair(first_pair);
+            wait_map_pair(second_pair);
+            aim = 2 * second_pair - first_pair - (4 + j + real'(latency_sum) / latency_count) * clock_period_ns;
+            note($sformatf("map pairs %0d cycles apart", edges_between(first_pair, second_pair)));
+            hold_once(++number, $sformatf("map write, FREEZE aimed %0d edges ahead", 4 + j),
+                      int'(edges_between($realtime, aim)), 300 + 20 * j);
+        end
+        access_log_on = 0;
+        access_log.delete();
+
+        for (int k = 0; k < 3; k++) begin
+            if (holds_caught[k] == 0) fail($sformatf("no hold caught a %s in flight", kind_names[k]));
+        end
+        note($sformatf("holds caught in flight: %0d history reads, %0d workspace accesses, %0d map writes",
+                       holds_caught[HISTORY_READ], holds_caught[WORKSPACE], holds_caught[MAP_WRITE]));
+
+        wait_feed();
+        finish_stream(150_000);
+        compare_map();
+        check_registers();
+    endtask
+`endif
+
 `ifdef RSP_TB_SCAN_STATE
     // Design review case 13. A scan load can leave the power-map port flags power_map_ren and
     // port_ahb_read set with power_map_men clear. Both hold one-cycle pulses, so their gate is open
@@ -2410,6 +2758,10 @@ module rsp_tb;
             "reset_counters": run_reset_counters();
             "review_case16":  run_review_case16();
             "review_case17":  run_review_case17();
+            "review_case17b": run_review_case17b();
+`ifdef RSP_TB_HOLD_EDGES
+            "hold_sram_reads": run_hold_sram_reads();
+`endif
 `ifdef RSP_TB_SCAN_STATE
             "scan_state":     run_scan_state();
 `endif

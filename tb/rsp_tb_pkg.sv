@@ -139,6 +139,20 @@ package rsp_tb_pkg;
     realtime     last_processing_access_time = 0;
     int          history_reads [5]           = '{default: 0};
 
+    // Every functional access with its time, for the hold tests
+    typedef struct {
+        realtime at;
+        int      macro;
+        bit      write;
+        bit      read;
+        int      address;
+    } access_t;
+
+    bit          access_log_on       = 0;
+    access_t     access_log [$];
+    realtime     last_read_time  [8] = '{default: 0};
+    realtime     last_write_time [8] = '{default: 0};
+
     // Stuck cell that the macro models apply to every read, off while fault_macro is -1
     int          fault_macro   = -1;
     int          fault_address = 0;
@@ -211,6 +225,12 @@ package rsp_tb_pkg;
     // An update stopped by BIST or a core reset leaves its map half written
     function automatic void abandon_update();
         update_open = 0;
+    endfunction
+
+    function automatic void log_access(realtime now, int macro, bit write, bit read, int address);
+        if (read) last_read_time[macro] = now;
+        if (write) last_write_time[macro] = now;
+        if (access_log_on) access_log.push_back('{now, macro, write, read, address});
     endfunction
 
     // Any functional access of a processing SRAM while the bench holds processing

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# review_cases.sh : Bench runs of design review cases 16 and 17
+# review_cases.sh : Bench runs of design review cases and hold edges
 # ============================================================================
 
 set -u
 
-tests=(review_case16 review_case17)
+tests=(review_case16 review_case17 review_case17b hold_sram_reads)
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 replacements=()
@@ -50,9 +50,10 @@ sources=("$root/tb/rsp_tb_pkg.sv" "$root/scripts/cell_models.v" "$root"/tb/model
          "$root/tb/rsp_tb_macro_monitor.sv" "$root/tb/rsp_tb.sv")
 
 # Build
+# hold_sram_reads reads the CTRL.FREEZE flop inside the design, so it needs RSP_TB_HOLD_EDGES.
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-        -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
-        --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j 3 \
+        -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DRSP_TB_HOLD_EDGES \
+        --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j 2 \
         -MAKEFLAGS "OPT=-O0 OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" --Mdir "$work/obj" --top-module rsp_tb -o bench \
         -I"$root/tb" -I"$root/rtl" -I"$root" "${sources[@]}" > "$work/build.log" 2>&1; then
     tail -5 "$work/build.log"
