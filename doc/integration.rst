@@ -14,8 +14,9 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``hclk`` at 48 MHz, and eight
 single-port SRAMs inside. Ports, registers and stream formats are given in
 Bittern-RSP Interface, and the design in Bittern-RSP Specification.
 
-The measured figures in this datasheet come from run 16, the layout of
-release 1.2, and its sign-off run 17 (section 11).
+The measured figures in this datasheet come from the layout of runs 18 and
+19, signed off in run 21, and from sign-off's report of run 20 on the same
+layout (section 11).
 
 2 Outline and Pins
 ==================
@@ -30,14 +31,14 @@ south-west corner, and the positions below are measured from it.
 
 The picture below shows the routed block with its macros, the edge of each
 macro that carries its signal pins, the keep-out and the four port rows. It
-was drawn for run 12, and the macros, keep-out and ports of run 16 are the
-same.
+was drawn for run 12, and the macros, keep-out and ports of runs 18 and 19
+are the same.
 
 .. figure:: ../runs/12_macros.png
    :width: 600
    :alt: rsp outline with eight named SRAMs, their pin edges, the PVT keep-out and the port rows
 
-   Run 12, whose macros and ports run 16 keeps: SRAM pin edges in orange,
+   Run 12, whose macros and ports runs 18 and 19 keep: SRAM pin edges in orange,
    signal ports as ticks with their count per edge. Drawn by
    scripts/macro_picture.py from the routed DEF of run 12.
 
@@ -48,8 +49,9 @@ Signal pins lie on the die edge. North and south pins are on Metal2 and
 their position is x, and west and east pins are on Metal3 and their
 position is y. Bus bits run in ascending order at the pitch given, except
 that ``scan_in`` and ``scan_out`` alternate, so each has twice the pitch.
-The table below is generated from the routed DEF of run 16 by
-``python3 scripts/pin_table.py DEF --update doc/integration.rst``.
+The table below is generated from the final DEF of run 19 by
+``python3 scripts/pin_table.py DEF --update doc/integration.rst``, and no pin
+has moved since run 16.
 
 .. begin generated pins
 
@@ -107,16 +109,16 @@ the block's TopMetal1 straps cross it at x = 898.36 (VDD), 936.16 (VSS),
 keep-out and routes to it on TopMetal2.
 
 The monitor must sense the hot spot of the block. Under the testbench's
-workload activity at the typical corner, the power of run 16 was summed in
-150 um windows on a grid of which the keep-out is one window. The figures are
-given below.
+workload activity at the typical corner, the power of the final layout of
+run 19 was summed by the own hot-spot check in 150 um windows on a grid of
+which the keep-out is one window. The figures are given below.
 
 =====================================  ==================================
-Figure                                 Run 16
+Figure                                 Run 19 layout
 =====================================  ==================================
 hottest window, centre                 (940, 857) um
-hottest window, power density          39.1 mW/mm2
-mean over occupied windows             6.2 mW/mm2
+hottest window, power density          44.9 mW/mm2
+mean over occupied windows             6.3 mW/mm2
 position against the keep-out          adjacent on the south, 150 um
                                        centre to centre
 =====================================  ==================================
@@ -131,8 +133,8 @@ This is a map of instance power, not a thermal simulation.
 
 The block's VDD and VSS pins are its TopMetal1 straps, which run north to
 south over the full height of the die. The table below is generated from the
-routed DEF of run 16 by the same command as the pin table. Positions are
-those of the strap centres from the west edge.
+final DEF of run 19 by the same command as the pin table, and it is unchanged
+from run 16. Positions are those of the strap centres from the west edge.
 
 .. begin generated straps
 
@@ -161,20 +163,20 @@ VSS     56.7        75.6        2.2         22
 ======  ==========  ==========  ==========  =======
 
 The VDD and VSS stripes are interleaved at half the pitch. The crossings of
-this grid with the straps of run 16, 660 on VDD and 682 on VSS, are the feed
+this grid with the straps of run 19, 660 on VDD and 682 on VSS, are the feed
 points of the block's static IR analysis, and scripts/power_sources.py writes
 them from the routed straps. A grid at another pitch or phase moves the feed
 points, and the drop must then be checked again.
 
 The block's share of the chip's drop budget is 2.5% of the supply on each
-rail. The measured static drop of run 16 at 1.20 V, with sign-off's workload
-power of 16.48 mW, is given below.
+rail. The static drop of the run 19 layout at 1.20 V, measured by the
+sign-off of run 20 with its workload power of 16.45 mW, is given below.
 
 ======  =================  ===========  ======
 Rail    Worst drop (mV)    Share (%)    Limit
 ======  =================  ===========  ======
-VDD     0.566              0.047        2.5%
-VSS     0.539              0.045        2.5%
+VDD     0.406              0.034        2.5%
+VSS     0.618              0.052        2.5%
 ======  =================  ===========  ======
 
 Each crossing is an ideal source in this analysis, so the drop in the
@@ -184,21 +186,22 @@ by the chip's own budget.
 4.3 Power
 ---------
 
-The power at the typical corner (1.20 V, 25 C) of run 16's final netlist and
-parasitics, with the testbench's workload and idle activity over its power
-window of 40,000 ``clk`` cycles (340.4 us), is given below.
+The power at the typical corner (1.20 V, 25 C) of the final netlist and
+parasitics of run 19 is given below. It was measured by the own power ratio
+check with the testbench's workload and idle activity over its power window of
+40,000 ``clk`` cycles (340.4 us).
 
 ===============  ====================  ===========
 Activity         Standard cells (mW)   SRAMs (mW)
 ===============  ====================  ===========
-workload         21.82                 3.85
-idle             3.19                  0.34
+workload         21.92                 3.85
+idle             3.05                  0.34
 ===============  ====================  ===========
 
-The idle figure is 14.6% of the workload figure for the standard cells,
-within the limit of 15%. Sign-off's workload power of 16.48 mW in section
-4.2 includes the SRAMs and is the mean over the whole workload run of
-1.32 ms from reset, not over this window.
+The idle figure is 13.9% of the workload figure for the standard cells,
+within the limit of 15%. The workload power of 16.45 mW from run 20's
+sign-off in section 4.2 includes the SRAMs and is the mean over the whole
+workload run of 1.32 ms from reset, not over this window.
 
 5 Clocks
 ========
@@ -208,37 +211,41 @@ edge. The paths between them pass the bus bridge and are bounded to one
 ``clk`` period (8.5106 ns), and the chip needs no phase relation between
 them.
 
-The insertion delay of run 16 in the ``func`` mode, as the clock arrival at
-the flops in sign-off's timing reports, is given below. Skew is the spread
-from the earliest to the latest flop. ``clk`` drives 10,316 flops and
-``hclk`` 93. The SRAM clock pins hang on an early branch of their own
-(Bittern-RSP Specification, section 8) and are not among them.
+The insertion delay of the run 19 layout in the ``func`` mode, as the clock
+arrival at the flops in the timing reports of run 20's sign-off, is given
+below. Skew is the spread from the earliest to the latest flop. ``clk``
+drives 10,316 flops and ``hclk`` 93. The SRAM clock pins hang on an early
+branch of their own (Bittern-RSP Specification, section 8) and are not among
+them.
 
 =======  ===============  ================  =================  ===============  ========
 Clock    Corner           Earliest (ns)     Mean (ns)          Latest (ns)      Skew (ns)
 =======  ===============  ================  =================  ===============  ========
-clk      slow_1p08V_125C  2.286             3.515              4.048            1.762
-clk      typ_1p20V_25C    1.399             2.152              2.466            1.067
-clk      fast_1p32V_m40C  0.913             1.397              1.587            0.675
-hclk     slow_1p08V_125C  0.544             0.712              1.039            0.495
-hclk     typ_1p20V_25C    0.340             0.447              0.654            0.314
-hclk     fast_1p32V_m40C  0.222             0.295              0.433            0.211
+clk      slow_1p08V_125C  2.283             3.521              4.145            1.862
+clk      typ_1p20V_25C    1.400             2.158              2.534            1.134
+clk      fast_1p32V_m40C  0.916             1.403              1.638            0.722
+hclk     slow_1p08V_125C  0.548             0.708              1.035            0.487
+hclk     typ_1p20V_25C    0.341             0.445              0.653            0.311
+hclk     fast_1p32V_m40C  0.222             0.294              0.433            0.211
 =======  ===============  ================  =================  ===============  ========
 
 The tree is built without latency balancing, so each gated subtree clocks
-at its own delay. In run 16 the control registers of the register file, the
-power map, the detection queue and the SRAM wrappers are also clocked behind
-gates of their own (Bittern-RSP Specification, section 8). The registers on
-port paths of ``clk`` are brought near the mean by the tree stage, with delay
-cells at the early ones and late ones moved up their subtree, and the ECO
-stage measures them again on its extraction.
+at its own delay. The control registers of the register file, the power
+map, the detection queue and the SRAM wrappers are also clocked behind gates
+of their own (Bittern-RSP Specification, section 8). The registers on port
+paths of ``clk`` are brought near the mean by the tree stage, with delay cells
+at the early ones and late ones moved up their subtree. The ECO stage
+measures them again on its extraction against the mean of all the registers
+of ``clk``, as sign-off does. A port register that leads that mean by more
+than 0.4 ns at the slow corner gets delay cells, and one that lags it by more
+is moved up its subtree.
 
 Sign-off measures the spread of the port registers against the mean arrival
 of every register of their clock, which is the mean column above, and not
-against the mean of the port registers alone. In run 16 the 131 port
-registers of ``clk`` lie within 0.252 ns of that mean at slow, 0.154 ns at
-typical and 0.100 ns at fast (limit 0.5 ns), and the 91 of ``hclk`` within
-0.327, 0.207 and 0.138 ns (limit 0.625 ns). The port budgets of section 6
+against the mean of the port registers alone. In run 20 the 131 port
+registers of ``clk`` lie within 0.225 ns of that mean at slow, 0.120 ns at
+typical and 0.080 ns at fast (limit 0.5 ns), and the 91 of ``hclk`` within
+0.327, 0.208 and 0.140 ns (limit 0.625 ns). The port budgets of section 6
 count from the same mean arrivals. The Liberty views of section 10 hold the
 arcs at the ports with the insertion delay inside them, and they carry no
 on-chip variation (section 11).
@@ -303,7 +310,7 @@ ready, at most 7 ``hclk`` periods after the release.
 8.1 Scan
 --------
 
-The netlist of run 16 has 18 chains, 17 in ``clk`` of at most 607 flops
+The final netlist of run 19 has 18 chains, 17 in ``clk`` of at most 607 flops
 and one in ``hclk`` of 93, with 10,409 flops on the chains. Both clocks
 shift at 20 MHz, so the longest chain loads in 30.4 us. ``test_mode`` is
 held at 1 throughout scan, which bypasses the reset synchronizers so that
@@ -363,8 +370,8 @@ load checks on the nets driven by ``A_DOUT`` use 64 fF.
 ===============
 
 The chip receives the views listed below. All are built by ``make views``
-from the routed database of the release run into build/rsp/views, and none
-is kept in the repository.
+from the routed database of the release run (run 21) into build/rsp/views,
+and none is kept in the repository.
 
 ==========================  ============================================================
 View                        Content
@@ -404,39 +411,51 @@ are listed in the LEF's header and in rsp.keepout.txt.
 11 Runs Behind These Figures
 ============================
 
-Run 16 is the layout of release 1.2, built at commit 04be96a, with the
-clock gates of the control registers and the port deskew of the ECO stage.
-It was built in a clean clone. The stages through routing were made at
-9e16a32 and the ECO and finishing stages at 2c4f84e, and ``make signoff`` at
-04be96a kept all of them, because their inputs had not changed. Sign-off,
-the project's own checks, the views, the model check and the exit report
-ran on this layout. The timing, clock arrival, IR and power figures of this
-datasheet come from sign-off's report of run 16, the hot spot, power table,
-SRAM clock lead and scan figures from the own checks, the margins below
-from the model check, and the pin and strap tables from the routed DEF.
+The layout is that of runs 18 and 19, with the RTL of commit b279eeb, which
+fixes design review case 15 in ``rsp_ingest``. Run 18 made every stage
+through routing at b279eeb in a clean clone. Run 19 made the ECO and
+finishing stages again at 3ed0dd5 on the routed database of run 18, with an
+ECO that judges the port registers against the mean of all the registers of
+``clk`` and repairs setup to a margin of 0.15 ns. The floorplan steps of the
+flow have not changed since run 16, so the outline, macros, pins, straps and
+keep-out are those of release 1.2.
 
-Run 17 is ``make signoff`` of release 1.2 (commit 70a09db) on this layout,
-which kept every stage of run 16 because their inputs had not changed. Its
-verdict is ``SIGNOFF PASS``, with DRC clean. The worst setup slack is
-+0.148 ns (``func``, slow) and the worst hold slack +0.056 ns (fast).
+Run 20 is ``make signoff`` at 3ed0dd5 on this layout, which kept every stage
+of runs 18 and 19 because their inputs had not changed. Every design group
+passed, among them DRC with no violation and LVS. The run ended in
+``SIGNOFF FAIL`` only on the project's record of figures, which still held
+those of release 1.2 and has since been renewed from this layout. The worst
+setup slack is +0.056 ns (``func``, slow). The worst hold slack is +0.077 ns
+(fast), on the removal check from the core reset synchronizer. Run 21 is
+``make signoff`` at commit 9c2844c, which signed the same layout again with
+the same stage keys and the renewed record. Its verdict is ``SIGNOFF PASS``,
+so this layout is release 1.3.
 
-The idle standard-cell power is 14.6% of the workload power in run 16, so
-the ratio that release 1.1 missed is now within its 15% limit. The SRAM
-clock pins lead their first capture register by 0.432 to 0.586 ns at the
-slow corner, against at least 0.40 ns. One target of the block misses on
-this layout, because no ``A_DOUT`` capture flop lies within 30 um of its
-pin. The worst lies 322.8 um away (``history3``).
+The timing, clock arrival, port skew, IR and sign-off power figures of this
+datasheet come from sign-off's report of run 20. The hot spot, power table,
+SRAM clock lead and scan figures come from the own checks on the run 19
+layout at 9c2844c, the margins below from the model check that followed
+them, and the pin and strap tables from the final DEF of run 19.
 
-The views of run 16 were built and checked against flat timing of the
-netlist and SPEF. Without derates the models equal flat timing on every
-setup and hold arc (216 and 217 arcs) and lie within 0.0051 ns of it on the
-192 clock-to-output arcs, at both corners. The LEF matches the GDS in size
-and in its 225 pins. The timing models are nominal. Under the 5% on-chip
+The idle standard-cell power is 13.9% of the workload power on this layout,
+within the 15% limit, and the own checks of run 20 gave the same ratio. The
+SRAM clock pins lead their first capture register by 0.420 ns
+(``history4``) to 0.562 ns (``workspace``) at the slow corner, against at
+least 0.40 ns. One target of the block misses on this layout, because no
+``A_DOUT`` capture flop lies within 30 um of its pin. The worst lies
+313.4 um away (``history4``).
+
+The views of this layout were built at 9c2844c and checked against flat
+timing of the netlist and SPEF. Without derates the models equal flat timing
+on every setup and hold arc (216 and 217 arcs) and lie within 0.0044 ns of it
+on the 192 clock-to-output arcs, at both corners. The LEF matches the GDS in
+size and in its 225 pins. The timing models are nominal. Under the 5% on-chip
 variation derates of sign-off, flat timing at the ports is worse than the
-models by up to 0.348 ns of setup and 0.234 ns of hold at the slow corner,
-and 0.141 and 0.094 ns at the fast corner, all at ``scan_en``. The chip must
-therefore time the block's ports with its own derates on the model arcs or
-keep that margin.
+models by up to 0.283 ns of setup and 0.249 ns of hold at the slow corner,
+and 0.115 and 0.101 ns at the fast corner. The worst setup arc is at
+``cir_bin[3]`` and the worst hold arc at ``cir_bin[4]``, at both corners.
+The chip must therefore time the block's ports with its own derates on the
+model arcs or keep that margin.
 
 DRC density was not checked, and no ATPG was run, so scan fault coverage is
 not known.

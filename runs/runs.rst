@@ -35,5 +35,7 @@ area. A dash marks a figure that the stage does not give.
    18   Case 15 fix, b279eeb         GDS          -0.019   -0.019   0.072    0         \-     \-
    19   ECO on run 18, 3ed0dd5       GDS          +0.050   0.000    0.073    \-        \-     \-
    20   make signoff, 3ed0dd5        sign-off     +0.056   0.000    0.077    0         open   \-
+   21   make signoff, 9c2844c        sign-off     +0.056   0.000    0.077    0         0      1,234,119
+   22   Capture registers, trial     placement    -0.083   -0.593   \-       0         \-     \-
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
