@@ -53,8 +53,10 @@ Own checks
 ----------
 
 ``make signoff`` then ran the own checks, the views with their model check
-and the exit report. The same checks had run on a copy of the build folder
-at 9c2844c while sign-off ran, with the results below.
+and the exit report, and exited with status 2 on the capture target alone.
+The same checks had run on a copy of the build folder at 9c2844c while
+sign-off ran, with the same results, which are given below. The power
+ratio took 2,642 s.
 
 .. table:: Own checks on the run 21 layout
 
