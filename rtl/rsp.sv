@@ -464,7 +464,7 @@ module rsp #(
         .run                  (run_fft),
         .abort                (abort),
         .scan_en              (scan_en),
-        .trigger_pending      (trigger_pending),
+        .trigger_pending      (trigger_pending & ~ingest_stop),
         .trigger_take         (trigger_take),
         .update_active        (update_active),
         .window_next_bin      (window_next_bin),

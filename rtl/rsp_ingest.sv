@@ -416,7 +416,7 @@ module rsp_ingest (
     assign trigger_arrive     = trigger_delay[1];
     assign trigger_drop_event = trigger_arrive & (trigger_pending | update_active | trigger_take);
     assign overrun_hit        = hist_wr_valid & update_active & (hist_wr_bin >= window_next_bin);
-    assign overrun_event      = overrun_hit & ~update_overrun;
+    assign overrun_event      = overrun_hit;
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
@@ -426,9 +426,9 @@ module rsp_ingest (
             trigger_pending <= 1'b0;
             update_overrun  <= 1'b0;
         end else begin
-            // BIST entry clears a pending trigger, whose window is lost, and takes no new one
-            // while the ingest is stopped (specification section 10.2, step 1)
-            if (trigger_take | ingest_stop) begin
+            // BIST entry clears a pending trigger, whose window is lost, once the frames that
+            // ended before the stop have reached the tracker and given their triggers
+            if (trigger_take | (ingest_stop & ingest_idle)) begin
                 trigger_pending <= 1'b0;
             end else if (trigger_arrive & ~trigger_pending & ~update_active) begin
                 trigger_pending <= 1'b1;
@@ -594,6 +594,7 @@ module rsp_ingest (
     // ========================================================================
 
     assign ingest_idle = ~cir_ready & ~port_valid & ~lookup_valid & ~blend_valid
-                       & ~hist_wr_valid & ~background_men & ~clearing;
+                       & ~hist_wr_valid & ~background_men & ~clearing
+                       & (frames_waiting == 5'd0) & ~trigger_fire & (trigger_delay == 2'b00);
 
 endmodule
