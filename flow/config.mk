@@ -127,6 +127,10 @@ export RSP_SRAM_HOLD_UNCERTAINTY = 0.20
 # ============================================================================
 
 export POST_GLOBAL_ROUTE_TCL = $(RSP_FLOW)/grt_repair.tcl
+# The stock repair and antenna steps of global routing run in grt_repair.tcl instead
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export RSP_ANTENNA_ITERATIONS = 5
 export RSP_CAP_MARGIN        = 50
 export RSP_SLEW_MARGIN       = 40
 export FILL_CELLS            = sg13g2_fill_1 sg13g2_fill_2

@@ -2,6 +2,29 @@
 # grt_repair.tcl : Electrical and hold repair on global routes
 # ============================================================================
 
+# Repair on the global routes
+# The stock repair in global_route.tcl is skipped (SKIP_INCREMENTAL_REPAIR), because its incremental
+# routes stop the stage on a single track of overflow (GRT-0116), which a new placement gave at the
+# workspace pins. The same steps run here with congestion allowed, and the design is routed again in
+# full at the end if overflow remains.
+repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+# Antennas
+repair_antennas -iterations $::env(RSP_ANTENNA_ITERATIONS)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 # Wire capacitance
 # The platform's Metal5 value is less than half of the extracted one, and Metal2 to Metal4
 # read about 25% high, so long nets over the SRAMs broke their limits after routing. These
@@ -27,16 +50,23 @@ repair_design -cap_margin $::env(RSP_CAP_MARGIN) -slew_margin $::env(RSP_SLEW_MA
 
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Hold
 # Antenna diodes and rerouted nets change hold after the stage's own repair
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+set congestion $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+# Full reroute
+if {[file exists $congestion] && [file size $congestion] > 0} {
+    puts "grt_repair: overflow after the incremental routes, routing every net again"
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_full_reroute.rpt
+}
 
 check_placement -verbose
 estimate_parasitics -global_routing

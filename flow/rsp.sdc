@@ -44,8 +44,9 @@ set scan_count [llength [get_ports scan_in*]]
 set hclk_chain [expr {$scan_count - 1}]
 
 if {$mode eq "shift"} {
-    # Shift mode: scan_en selects the chains and opens every clock gate, test_mode bypasses the reset synchronizers
-    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    # Shift mode: test_mode bypasses the reset synchronizers. scan_en stays free, because it switches between
+    # shift and capture within this mode and is timed by its port budget.
+    set_case_analysis 1 [get_ports test_mode]
 } elseif {$mode eq "func"} {
     # Functional mode: scan and test logic is inactive
     set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -103,7 +104,7 @@ set_output_delay {*}$core -min 0.0 [get_ports {bist_done bist_fail[*]}]
 
 # Scan: the last chain holds the hclk flops, the others the clk flops
 if {$mode eq "shift"} {
-    set scan_budget 10.0
+    set scan_budget 20.0
 } else {
     set scan_budget 4.3
 }
@@ -127,13 +128,18 @@ set_input_delay  {*}$fabric -min 0.0          $fabric_scan_in
 set_output_delay {*}$fabric -max $scan_budget $fabric_scan_out
 set_output_delay {*}$fabric -min 0.0          $fabric_scan_out
 
-# Sign-off holds scan_en constant in each mode. The flow times its tree to the SCE pins from the clk edge, so
-# that no SCE pin is left unconstrained. A larger budget would count against the one-period bound into the hclk
-# flops, which scan_en never has to meet.
-if {$mode eq "flow"} {
-    set_input_delay {*}$core 0.0 [get_ports scan_en]
-    # scan_en is held for cycles around every capture, so its hold check would only add delay cells to the tree
-    set_false_path -hold -from [get_ports scan_en]
+# scan_en reaches the flops and clock gates of both clocks, so it is timed against each. The flow gives it no
+# budget, so that its tree meets the shorter functional periods.
+if {$mode eq "shift"} {
+    set scan_en_budget $scan_budget
+} else {
+    set scan_en_budget 0.0
+}
+if {$mode ne "func"} {
+    set_input_delay  {*}$core   -max $scan_en_budget [get_ports scan_en]
+    set_input_delay  {*}$core   -min 0.0             [get_ports scan_en]
+    set_input_delay  {*}$fabric -max $scan_en_budget [get_ports scan_en] -add_delay
+    set_input_delay  {*}$fabric -min 0.0             [get_ports scan_en] -add_delay
 }
 
 # ============================================================================
@@ -159,9 +165,10 @@ set_false_path -hold -from [get_ports bist_start]
 # ============================================================================
 
 # The bus bridge passes request and acknowledge toggles through synchronizers and holds address and data stable
-# meanwhile, so paths between the asynchronous clocks are bounded to one core period instead of being timed
-set_max_delay 8.5106 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 8.5106 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# meanwhile, so paths between the asynchronous clocks are bounded to one core period instead of being timed.
+# In shift mode the core period is 50 ns, which also bounds scan_en from either clock's budget into the other's flops.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 # Hold is meaningless between asynchronous clocks
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -94,12 +94,12 @@ modes   = ["func"]
 driver  = "sg13g2_buf_4"
 load_ff = 20
 
-# Shift mode: the scan ports carry the 10 ns budget, functional ports keep their own
+# Shift mode: the scan ports carry the 20 ns budget, functional ports keep their own
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 

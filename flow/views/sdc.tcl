@@ -154,7 +154,7 @@ proc port_lines {delays} {
                 }
                 foreach value [lsort -real [dict keys $by_value]] {
                     set ports [lsort -dictionary -unique [dict get $by_value $value]]
-                    lappend lines "set_${kind}_delay -clock $clock -$side $value \[get_ports {$ports}\]"
+                    lappend lines "set_${kind}_delay -clock $clock -$side $value \[get_ports {$ports}\] -add_delay"
                 }
             }
         }
@@ -188,8 +188,9 @@ proc constraints {mode delays late early references what} {
         lappend out "# arcs of scan_in and scan_en beside the functional ones"
         lappend out "set_case_analysis 0 \[get_ports test_mode\]"
     } elseif {$mode eq "shift"} {
-        lappend out "# Shift mode: scan_en selects the chains and opens every clock gate, test_mode bypasses the reset synchronizers"
-        lappend out "set_case_analysis 1 \[get_ports {scan_en test_mode}\]"
+        lappend out "# Shift mode: test_mode bypasses the reset synchronizers. scan_en stays free, because it switches between"
+        lappend out "# shift and capture within this mode and is timed by its port budget."
+        lappend out "set_case_analysis 1 \[get_ports test_mode\]"
     } else {
         lappend out "# Functional mode: scan and test logic is inactive"
         lappend out "set_case_analysis 0 \[get_ports {scan_en test_mode}\]"
@@ -236,9 +237,10 @@ proc constraints {mode delays late early references what} {
     lappend out ""
     lappend out "# Clock crossings"
     lappend out "# The bus bridge passes request and acknowledge toggles through synchronizers and holds address and data stable"
-    lappend out "# meanwhile, so paths between the asynchronous clocks are bounded to one core period instead of being timed"
-    lappend out "set_max_delay 8.5106 -ignore_clock_latency -from \[get_clocks clk\]  -to \[get_clocks hclk\]"
-    lappend out "set_max_delay 8.5106 -ignore_clock_latency -from \[get_clocks hclk\] -to \[get_clocks clk\]"
+    lappend out "# meanwhile, so paths between the asynchronous clocks are bounded to one core period instead of being timed."
+    lappend out "# In shift mode the core period is 50 ns, which also bounds scan_en from either clock's budget into the other's flops."
+    lappend out "set_max_delay $clk_period -ignore_clock_latency -from \[get_clocks clk\]  -to \[get_clocks hclk\]"
+    lappend out "set_max_delay $clk_period -ignore_clock_latency -from \[get_clocks hclk\] -to \[get_clocks clk\]"
     lappend out "# Hold is meaningless between asynchronous clocks"
     lappend out "set_false_path -hold -from \[get_clocks clk\]  -to \[get_clocks hclk\]"
     lappend out "set_false_path -hold -from \[get_clocks hclk\] -to \[get_clocks clk\]"
