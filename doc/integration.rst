@@ -320,10 +320,13 @@ every clock gate, and 0 during capture. Both are 0 in normal operation.
 8.2 SRAM BIST
 -------------
 
-A rising edge of ``bist_start``, synchronized inside, starts the BIST. The
-core stops taking CIR samples, ends a running update with an aborted closing
-record and waits until the detection stream has drained, so the DMA must
-keep taking words. March C- then runs on all eight SRAMs at ``clk`` speed for
+A rising edge of ``bist_start``, synchronized inside, starts the BIST.
+``bist_start`` must stay high for at least 2 ``clk`` periods (17.1 ns), and
+low for at least 2 ``clk`` periods before the next rise. A ``bist_start`` held
+high through a core reset starts BIST again after the release. The core stops
+taking CIR samples, ends a running update with an aborted closing record and
+waits until the detection stream has drained, so the DMA must keep taking
+words. March C- then runs on all eight SRAMs at ``clk`` speed for
 about 5,120 cycles (43.6 us). ``bist_done`` rises at the end and
 ``bist_fail`` holds one result bit per macro, as given below.
 

@@ -64,7 +64,9 @@ effect. ``SCAN_CHAINS`` is fixed after the first synthesis. Each scan chain
 belongs to one clock, ``clk`` or ``hclk``, and ``scan_out`` is driven to 0 in
 the RTL until the flow stitches the chains. ``test_mode`` is 0 in the ``func``
 mode and 1 in the ``shift`` mode, and ``scan_en`` is 0 in the ``func`` mode.
-The bit order of ``bist_fail`` is that of ``BIST_STATUS`` in section 6.
+``bist_start`` must stay high for at least 2 ``clk`` periods (17.1 ns), and low
+for at least 2 ``clk`` periods before the next rise. The bit order of
+``bist_fail`` is that of ``BIST_STATUS`` in section 6.
 
 2 Output Reset Values
 =====================
@@ -122,10 +124,15 @@ An ERROR response takes two cycles as AHB-Lite requires, first
 ERROR in these cases:
 
 * ``ahb_hsize`` other than 2 (no wait state before the response)
-* a write to the map window, 0x1000 to 0x1FFF (no wait state before the
-  response)
+* a write to the map window, 0x1000 to 0x1FFF, which the core answers through
+  the bridge
 * a transfer that reaches the bridge while the core is in reset
-* a transfer in progress when a core reset asserts
+* a transfer that the core has not completed when a core reset asserts
+
+A transfer that the core has completed when a core reset asserts, with its
+acknowledge still crossing the bridge, ends with OKAY 1 to 4 ``hclk`` periods
+after ``rst_n`` falls. A read then returns the register's value from before
+the reset, and a write has acted before the reset cleared it.
 
 Reads of unlisted addresses below 0x1000 return 0 and writes to them or to a
 read-only register are ignored, all with OKAY. A transfer taken in the second
@@ -155,9 +162,9 @@ bridge toggles realign before the next transfer.
 3.4 Interrupt
 -------------
 
-``irq`` is a level, the OR of ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit by bit,
-synchronized into ``hclk`` and driven by a flop. It follows a change of
-either register within 4 ``hclk`` periods.
+``irq`` is a level, high when any bit is 1 in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. It is synchronized into ``hclk``, driven by a flop, and
+follows a change of either register within 4 ``hclk`` periods.
 
 4 CIR Stream
 ============
@@ -168,14 +175,18 @@ either register within 4 ``hclk`` periods.
 A sample carries I in ``cir_data[31:16]`` and Q in ``cir_data[15:0]``, both
 16-bit signed, with the antenna on ``cir_ant`` and the range bin on
 ``cir_bin``. It is accepted at a ``clk`` edge where ``cir_valid`` and
-``cir_ready`` are both 1. ``cir_ready`` is low in the cycle after every
-accepted sample, so at most one sample is accepted in two cycles. While
-``CTRL.ENABLE`` is 1 and the core is not in reset, background clear or BIST,
-a sample held on ``cir_valid`` is accepted within two cycles, whatever the
-processing is doing. ``cir_ready`` is low while ``CTRL.ENABLE`` is 0, during a
-core reset and the background clear that follows it, and from BIST entry until
-the background clear after BIST ends. Clearing ``CTRL.ENABLE`` stops ingest
-only, and the framing state and a running update are kept.
+``cir_ready`` are both 1. A sample may be withdrawn or changed before it is
+accepted.
+
+Ingest is open while ``CTRL.ENABLE`` is 1 and the core is not in reset,
+background clear or BIST. While ingest is open, ``cir_ready`` is high in every
+second cycle, whether or not a sample is offered. At most one sample is
+therefore accepted in two cycles, and a sample held on ``cir_valid`` is
+accepted within two cycles, whatever the processing is doing. ``cir_ready``
+is low while ``CTRL.ENABLE`` is 0, during a core reset and the background
+clear that follows it, and from BIST entry until the background clear after
+BIST ends. Clearing ``CTRL.ENABLE`` stops ingest only, and the framing state
+and a running update are kept.
 
 4.2 Framing
 -----------
@@ -345,8 +356,12 @@ The window reads the 64-bit words of the ``power_map`` SRAM. Word a (0 to
 Each read fetches its word from the SRAM into a 64-bit holding register of
 its own. It waits for a cycle in which processing does not use the SRAM, and
 it is served during a hold too. During an update the map holds words of two
-updates. With ``CTRL.FREEZE`` set and the hold in effect, the map does not
-change, so a complete map can be read. After a core reset or BIST the map
+updates. With ``CTRL.FREEZE`` set and the hold in effect the map does not
+change. It holds one update's map when ``STATUS.UPDATE_BUSY`` reads 0 during
+the hold, and words of two updates otherwise.
+
+A read from the synchronized start of BIST until ``bist_done`` rises waits
+until then and returns undefined data. After a core reset or BIST the map
 content is undefined until MAP_VALID rises.
 
 7 Concurrent Requests
@@ -409,7 +424,8 @@ as given below.
 +------------------------------------+---------------------------------------------------+
 | ``bist_start`` rising during BIST  | Ignored.                                          |
 +------------------------------------+---------------------------------------------------+
-| Core reset during an AHB transfer  | The transfer ends with ERROR.                     |
+| Core reset during an AHB transfer  | The transfer ends with ERROR unless the core has  |
+|                                    | completed it (section 3.2).                       |
 +------------------------------------+---------------------------------------------------+
 | Fabric reset during a transfer     | The core completes it, the response is dropped.   |
 | taken by the core                  |                                                   |

@@ -370,7 +370,8 @@ inversion interval. The FFT of range bin r+1 needs at most 1,500 of the
 9 x 300 = 2,700 cycles that the cells of range bin r take. A lane scans 8 / ``LANES``
 vectors per cell, so at two lanes it may spend at most 70 cycles on a vector
 (280 of 300). CFAR runs after the last map write and is not part of
-the update time.
+the update time. With the DMA ready, the CFAR time from the last map write to
+the closing record is about 6,300 cycles at ``LANES`` = 2.
 
 Because the history is a ring of 64 frames, a frame that arrives during an
 update overwrites the oldest frame of the window. The frame period must
@@ -381,6 +382,11 @@ r >= ``window_next_bin`` sets the update's overrun flag and
 load the FFT has not completed, and 20 once all are loaded. Frames that arrive
 while a trigger is pending but before the update starts simply move the
 window, because the window is read only after the start.
+
+A trigger that arrives before the closing record of the previous update is
+dropped (section 5.4). For every trigger to start an update, the trigger
+period (the frame period times ``UPDATE_EVERY``) must therefore exceed the
+update time plus the CFAR time.
 
 5 Processing Hold
 =================
@@ -724,8 +730,9 @@ Reset        Effect
              record, the detection queue empties and ``det_valid`` falls,
              and ``STATUS.MAP_VALID`` clears. After release ingest clears
              the background and realigns on the next (3, 19) sample. AHB
-             transfers pending or arriving while the core is in reset end
-             with ERROR. The ``hclk`` domain keeps running.
+             transfers that the core has not completed when the reset
+             asserts, and those arriving during it, end with ERROR. The
+             ``hclk`` domain keeps running.
 ``hresetn``  The AHB slave and the ``hclk`` half of the bridge return to
              their reset state. The core keeps processing. A transfer that
              the core half has already taken completes in the core, its
@@ -760,7 +767,8 @@ the cleared flag has passed them, and the ``hclk`` half must not start with
 them unknown.
 
 Both clocks must run while either reset is asserted, because these lengths
-count their edges.
+count their edges. Outside reset either clock may stop while no AHB transfer
+is in progress, and the block continues where it stopped.
 
 10 Test
 =======
@@ -781,8 +789,9 @@ synchronizers. A chain of 640 flops loads in 32 us at 20 MHz.
 ----------------
 
 A rising edge of ``bist_start``, synchronized into ``clk`` by ``rsp_sync``,
-starts BIST. A rising edge while BIST runs is ignored. The controller enters
-BIST from a quiet core in these steps:
+starts BIST. A rising edge while BIST runs is ignored. A ``bist_start`` held
+high through a core reset starts BIST again after the release. The controller
+enters BIST from a quiet core in these steps:
 
 1. ``cir_ready`` falls and the ingest pipeline drains. A pending trigger is
    cleared, because its window is lost.
