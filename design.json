@@ -73,6 +73,7 @@
       "+test=overrun",
       "+test=zero_loading",
       "+test=bist,bist_counters",
+      "+test=review_case16,review_case17,review_case17b",
       "+test=bist_fault",
       "+test=settings"
     ]

@@ -287,8 +287,8 @@ were worked by reading only. The fix matched the specification in every
 case. The harness also showed that the old RTL took every trigger arriving
 between the second STOP cycle and LEAVE at BIST exit, with or without a
 freeze. Two faults that were already present before the change are listed
-as cases 16 and 17. Both are minor and open, and each has a bench test
-that fails on the current RTL.
+as cases 16 and 17. Both are minor, and each has a bench test that failed
+on the RTL of the finding and passes since their fix.
 
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
@@ -301,23 +301,22 @@ that fails on the current RTL.
 |       | a trigger is taken only while processing     |          |                                          | coverage passed again.               |
 |       | runs.                                        |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| 16    | The sequencer can still take a trigger in    | minor    | Open. Masking the take with              | ``review_case16``                    |
-|       | the first STOP cycle, because                |          | ``ingest_stop`` closes it. The           | (``tests/review_cases.sh``, not in   |
-|       | ``ingest_stop`` is registered and the take   |          | specification is to say that BIST entry  | the sign-off bench) starts BIST on   |
-|       | does not look at it. The update is numbered, |          | takes precedence from the first          | each edge from two before to two     |
-|       | aborted and counted in ``BIST_STATUS``, and  |          | ``STATUS.BIST_BUSY`` cycle. The fix and  | after the replica edge of a freeze   |
-|       | with samples draining it can set             |          | its review wait for a layout of their    | release, with samples draining. It   |
-|       | ``STATUS.OVERRUN``.                          |          | own.                                     | fails on this RTL (update 0 taken    |
-|       |                                              |          |                                          | and aborted).                        |
+| 16    | The sequencer can still take a trigger in    | minor    | ``rsp_fft`` sees a pending trigger only  | ``review_case16`` in the sign-off    |
+|       | the first STOP cycle, because                |          | while ``ingest_stop`` is clear, and      | bench starts BIST on each edge from  |
+|       | ``ingest_stop`` is registered and the take   |          | section 10.2 (step 1) says that from the | two before to two after the replica  |
+|       | does not look at it. The update is numbered, |          | synchronized start of BIST the sequencer | edge of a freeze release, with       |
+|       | aborted and counted in ``BIST_STATUS``, and  |          | takes no trigger (commit 8ea4a3b).       | samples draining. It failed on       |
+|       | with samples draining it can set             |          |                                          | 9c2844c (update 0 taken and aborted) |
+|       | ``STATUS.OVERRUN``.                          |          |                                          | and passes on 8ea4a3b.               |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| 17    | ``ingest_idle`` does not wait for the        | minor    | Open. ``ingest_idle`` must wait for      | ``review_case17`` and                |
-|       | trigger tracker. A frame end held behind a   |          | frames queued behind a residue rebuild   | ``review_case17b``                   |
-|       | residue rebuild can deliver its trigger      |          | and for their triggers, and a pending    | (``tests/review_cases.sh``). Both    |
-|       | after the abort, where it is dropped without |          | trigger must stay pending until the      | fail on this RTL                     |
-|       | a count, although the frame ended before     |          | drain ends, so that a trigger arriving   | (``TRIGGER_DROP_COUNT`` reads 0,     |
-|       | BIST started. Under a freeze with a trigger  |          | in the drain is a counted drop. The fix  | expected 1). ``review_case17b`` is   |
-|       | pending the count is lost too, because       |          | waits with that of case 16.              | the variant under a freeze with      |
-|       | ``ingest_stop`` clears the pending flag at   |          |                                          | frame 63's trigger pending.          |
+| 17    | ``ingest_idle`` does not wait for the        | minor    | ``ingest_idle`` waits until no frame is  | ``review_case17`` and                |
+|       | trigger tracker. A frame end held behind a   |          | queued behind a residue rebuild and the  | ``review_case17b`` in the sign-off   |
+|       | residue rebuild can deliver its trigger      |          | trigger delay is empty, and              | bench. Both failed on 9c2844c        |
+|       | after the abort, where it is dropped without |          | ``ingest_stop`` clears the pending       | (``TRIGGER_DROP_COUNT`` reads 0,     |
+|       | a count, although the frame ended before     |          | trigger only once ingest is idle, so a   | expected 1) and pass on 8ea4a3b.     |
+|       | BIST started. Under a freeze with a trigger  |          | trigger arriving in the drain is a       | ``review_case17b`` is the variant    |
+|       | pending the count is lost too, because       |          | counted drop (commit 8ea4a3b).           | under a freeze with frame 63's       |
+|       | ``ingest_stop`` clears the pending flag at   |          |                                          | trigger pending.                     |
 |       | once.                                        |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 

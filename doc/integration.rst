@@ -276,8 +276,10 @@ AHB-Lite outputs, ``irq``         ``hclk``    north  9.4 ns out
 
 ``hresetn`` also clears a ready flag in the ``clk`` domain, and that path is
 bounded to 17.9106 ns from the port. In the ``shift`` mode both clocks run at
-20 MHz and the scan ports have 10 ns in and out. ``scan_in[17]`` and
-``scan_out[17]`` belong to the ``hclk`` chain and the others to ``clk``.
+20 MHz, and ``scan_en``, ``scan_in`` and ``scan_out`` have 20 ns in and out.
+``scan_en`` is timed against both clocks in that mode, because it switches
+between shift and capture. ``scan_in[17]`` and ``scan_out[17]`` belong to the
+``hclk`` chain and the others to ``clk``.
 
 The chip cannot refer to the block's port registers, so the hand-off SDC of
 section 10 gives each budget as a delay from the clock port, with the

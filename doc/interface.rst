@@ -63,7 +63,9 @@ Port               Dir  Width        Clock       Edge   Budget
 effect. ``SCAN_CHAINS`` is fixed after the first synthesis. Each scan chain
 belongs to one clock, ``clk`` or ``hclk``, and ``scan_out`` is driven to 0 in
 the RTL until the flow stitches the chains. ``test_mode`` is 0 in the ``func``
-mode and 1 in the ``shift`` mode, and ``scan_en`` is 0 in the ``func`` mode.
+mode and 1 in the ``shift`` mode. ``scan_en`` is 0 in the ``func`` mode, and
+in the ``shift`` mode it may change with its 20 ns budget against either
+clock.
 ``bist_start`` must stay high for at least 2 ``clk`` periods (17.1 ns), and low
 for at least 2 ``clk`` periods before the next rise. The bit order of
 ``bist_fail`` is that of ``BIST_STATUS`` in section 6.
@@ -107,8 +109,8 @@ transfer is taken at an ``hclk`` edge where ``ahb_hsel``, ``ahb_hready`` and
 a burst is handled as a single transfer at its own address. IDLE and BUSY
 transfers get OKAY with no wait state.
 
-A word transfer (``ahb_hsize`` = 2) to a register or a map read is passed to
-the ``clk`` domain through the bus bridge, and the slave holds
+A word transfer (``ahb_hsize`` = 2) is passed to the ``clk`` domain through
+the bus bridge, map-window writes included, and the slave holds
 ``ahb_hreadyout`` low until the bridge acknowledges it. The number of wait
 states is not fixed. It depends on the phase of the two clocks and, for a map
 read, on processing use of the power map, and a master must accept any
@@ -421,6 +423,11 @@ as given below.
 | queued                             | empty. The offered word stays until taken.        |
 +------------------------------------+---------------------------------------------------+
 | BIST start with a trigger pending  | The trigger is cleared without an update.         |
++------------------------------------+---------------------------------------------------+
+| BIST start as a frame completes    | A frame accepted before ``cir_ready`` falls gives |
+|                                    | its trigger, which is dropped and counted during  |
+|                                    | an update or with one pending, and else cleared   |
+|                                    | without an update.                                |
 +------------------------------------+---------------------------------------------------+
 | ``bist_start`` rising during BIST  | Ignored.                                          |
 +------------------------------------+---------------------------------------------------+

@@ -95,7 +95,7 @@ Clock      Mode      Period           Frequency      Setup unc.    Hold unc.
 Setup is checked at the slow corner (1.08 V, 125 C) and hold at the slow and
 fast corners (fast 1.32 V, -40 C), with 5% on-chip variation. The ``func``
 mode holds ``test_mode`` at 0 and ``scan_en`` at 0. The ``shift`` mode holds
-``test_mode`` at 1. Apart from these mode settings, the only timing
+``test_mode`` at 1 and times ``scan_en`` against both clocks. Apart from these mode settings, the only timing
 exceptions are on the crossings into synchronizers, each with its reason in
 the constraints. The hold distribution
 and the inverse broadcast are ordinary single-cycle paths.
@@ -371,7 +371,8 @@ inversion interval. The FFT of range bin r+1 needs at most 1,500 of the
 vectors per cell, so at two lanes it may spend at most 70 cycles on a vector
 (280 of 300). CFAR runs after the last map write and is not part of
 the update time. With the DMA ready, the CFAR time from the last map write to
-the closing record is about 6,300 cycles at ``LANES`` = 2.
+the closing record is about 6,300 cycles at ``LANES`` = 2 with the reset
+value of ``CFAR_CTRL``, and it grows with the guard and training cells.
 
 Because the history is a ring of 64 frames, a frame that arrives during an
 update overwrites the oldest frame of the window. The frame period must
@@ -793,8 +794,11 @@ starts BIST. A rising edge while BIST runs is ignored. A ``bist_start`` held
 high through a core reset starts BIST again after the release. The controller
 enters BIST from a quiet core in these steps:
 
-1. ``cir_ready`` falls and the ingest pipeline drains. A pending trigger is
-   cleared, because its window is lost.
+1. ``cir_ready`` falls and the ingest pipeline drains. Every frame whose last
+   sample is accepted before ``cir_ready`` falls is handled by section 5.4.
+   The pending trigger is cleared when the drain ends, because its window is
+   lost, and from the synchronized start of BIST the sequencer takes no
+   trigger.
 2. A running update is aborted (section 5.5) and counted in the abort count
    of ``BIST_STATUS``. A closing record with the aborted bit set is pushed
    when the queue has room.

@@ -11,9 +11,9 @@ RESULTS    := $(BUILD_PATH)/results
 CHECK_DB   = $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/3_place.odb))
 CHECK_SPEF = $(wildcard $(RESULTS)/6_final.spef)
 
-.PHONY: checks check-scan check-xstate check-power-ratio check-hold-paths check-hotspot check-sram-lead
+.PHONY: checks check-scan check-scan-budget check-xstate check-power-ratio check-hold-paths check-hotspot check-sram-lead
 
-checks: check-scan check-xstate check-power-ratio check-hold-paths check-hotspot check-sram-lead check-floorplan
+checks: check-scan check-scan-budget check-xstate check-power-ratio check-hold-paths check-hotspot check-sram-lead check-floorplan
 
 # ============================================================================
 # Scan and reset
@@ -26,6 +26,10 @@ check-scan:
 	else \
 	    $(PYTHON) scripts/scan_shift.py --odb $(RESULTS)/3_place.odb --work $(CHECKS)/scan; \
 	fi
+
+# The interface's scan budgets against sign-off's port entries and the shift-mode constraints as read
+check-scan-budget:
+	$(PYTHON) scripts/check_scan_budget.py --odb $(CHECK_DB) --work $(CHECKS)/scan_budget
 
 check-xstate:
 	scripts/xcheck.sh --runs rtl,netlist $(RESULTS)/1_2_yosys.v $(CHECKS)/xstate

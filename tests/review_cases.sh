@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# review_cases.sh : Bench runs of design review cases and hold edges
+# review_cases.sh : Bench runs that reach inside the design
 # ============================================================================
 
 set -u
 
-tests=(review_case16 review_case17 review_case17b hold_sram_reads)
+tests=(hold_sram_reads)
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 replacements=()
