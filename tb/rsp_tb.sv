@@ -2409,6 +2409,114 @@ module rsp_tb;
         counters_expect(where, -1);
     endtask
 
+    // ========================================================================
+    // Overrun repeated in a held update
+    // ========================================================================
+
+    // STATUS.OVERRUN, IRQ_STATUS.ERROR and irq, all at the given level
+    task automatic overrun_flags_expect(string when, bit level);
+        logic [31:0] status;
+        logic [31:0] irq_status;
+        reg_read(REG_STATUS, status);
+        reg_read(REG_IRQ_STATUS, irq_status);
+        if (status[STATUS_OVERRUN] !== level) begin
+            fail($sformatf("STATUS.OVERRUN %b %s (STATUS %h), expected %b", status[STATUS_OVERRUN], when,
+                           status, level));
+        end
+        if (irq_status[IRQ_ERROR] !== level) begin
+            fail($sformatf("IRQ_STATUS.ERROR %b %s (IRQ_STATUS %h), expected %b", irq_status[IRQ_ERROR], when,
+                           irq_status, level));
+        end
+        repeat (5) @(negedge hclk);
+        if (irq !== level) fail($sformatf("irq %b %s with IRQ_ENABLE 0x4, expected %b", irq, when, level));
+        @(negedge clk);
+    endtask
+
+    // Update 1 is held in the load of range bin 0, where window_next_bin is 0, so every history
+    // write of a held frame overruns. The flags are cleared between two held frames, and the second
+    // frame must set them again. Zero samples keep both updates free of detections and clamps.
+    task automatic run_overrun_repeat();
+        string where;
+        int    reads;
+        int    flagged;
+
+        counter_test_start();
+        counter_write(REG_BG_SHIFT, 32'h0);
+        counter_write(REG_IRQ_ENABLE, 32'h4);
+        expected_words = 2;
+        detections[0]  = 32'h8000_0000;
+        detections[1]  = 32'hC000_0001;
+        masks[0]       = '1;
+        masks[1]       = '1;
+        flagged        = overrun_records;
+
+        // Update 0 on a window of zero frames
+        where = "after update 0";
+        offer_frame_end();
+        while (frames < 64) offer_zero_frame();
+        closing_expected++;
+        wait_words(1, 150_000);
+        repeat (20) @(negedge clk);
+        counters_expect(where);
+        status_expect(where, 32'hA00, 3'b001, 32'h1FFF);
+        irq_expect(where, 1'b0);
+
+        // Update 1, frozen in the load of range bin 0
+        // That load reads all 128 words of history0 with range bin 0, so fewer reads mean it has not ended.
+        where = "in the hold";
+        offer_zero_frame();
+        reads = history_reads[0];
+        repeat (110) @(negedge clk);
+        set_freeze(1);
+        field_expect(where, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h100, 32'h100);
+        note($sformatf("%0d history0 reads of update 1 before the hold", history_reads[0] - reads));
+        if (history_reads[0] - reads >= 128) begin
+            fail($sformatf("%0d history0 reads before the hold took effect, expected fewer than the 128 of range bin 0",
+                           history_reads[0] - reads));
+        end
+
+        // First held frame
+        where = "after the first held frame";
+        offer_zero_frame();
+        repeat (4) @(negedge clk);
+        overrun_flags_expect(where, 1'b1);
+        counters_expect(where);
+        status_expect(where, 32'hB0A, 3'b101, 32'h1FFF);
+
+        // Acknowledge
+        where = "after the acknowledge";
+        counter_write(REG_STATUS, 32'h2);
+        counter_write(REG_IRQ_STATUS, 32'h4);
+        overrun_flags_expect(where, 1'b0);
+
+        // Second held frame
+        where = "after the second held frame";
+        offer_zero_frame();
+        repeat (4) @(negedge clk);
+        overrun_flags_expect(where, 1'b1);
+        field_expect(where, "STATUS.UPDATE_BUSY", REG_STATUS, 32'h100, 32'h100);
+        counters_expect(where);
+
+        // Release and closing record
+        where = "after update 1";
+        set_freeze(0);
+        closing_expected++;
+        finish_stream(150_000);
+        if (overrun_records - flagged != 1) begin
+            fail($sformatf("%0d closing records with the overrun flag, expected 1", overrun_records - flagged));
+        end
+        counters_expect(where);
+        status_expect(where, 32'hA0A, 3'b101, 32'h1FFF);
+        irq_expect(where, 1'b1);
+
+        // Flags cleared
+        where = "after the flags were cleared";
+        counter_write(REG_STATUS, 32'h1F);
+        counter_write(REG_IRQ_STATUS, 32'h7);
+        status_expect(where, 32'hA00, 3'b000, 32'h1FFF);
+        irq_expect(where, 1'b0);
+    endtask
+
 `ifdef RSP_TB_HOLD_EDGES
     // ========================================================================
     // SRAM accesses in a processing hold
@@ -2749,6 +2857,7 @@ module rsp_tb;
             "resets":         run_resets();
             "framing":        run_framing();
             "overrun":        run_overrun();
+            "overrun_repeat": run_overrun_repeat();
             "zero_loading":   run_zero_loading();
             "bist":           run_bist_case();
             "bist_fault":     run_bist_fault();
