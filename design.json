@@ -70,7 +70,7 @@
       "+test=ahb,hold_counters,reset_counters",
       "+test=resets",
       "+test=framing",
-      "+test=overrun",
+      "+test=overrun,overrun_repeat",
       "+test=zero_loading",
       "+test=bist,bist_counters",
       "+test=review_case16,review_case17,review_case17b",
