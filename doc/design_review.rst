@@ -355,14 +355,14 @@ so it builds only with ``RSP_TB_HOLD_EDGES`` and runs in
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | Case  | Fault                                        | Severity | Fix                                      | Covered by                           |
 +=======+==============================================+==========+==========================================+======================================+
-| 20    | Each hold gives one more processing access   | medium   | Open. The SRAM port registers of         | ``hold_sram_reads``, which fails     |
-|       | on the first held edge (edge 2), for example |          | ``rsp_history``, ``rsp_fft`` and         | on this RTL with                     |
-|       | a ``history0`` read at address 112. The port |          | ``rsp_map`` load the last running        | ``1 processing SRAM accesses on      |
-|       | registers take the request of the last       |          | edge's request, so the macro acts one    | edge 2`` in every hold and none from |
-|       | running edge at edge 1, so the macro acts at |          | edge later. Meeting the requirement      | edge 3 on. Detections, map and       |
-|       | edge 2 and the enable falls there, against   |          | needs the enables driven one edge        | registers match the reference. With  |
-|       | section 5.1. Results stay right, because     |          | earlier or gated by ``run`` with the     | the FFT replica moved one edge late  |
-|       | reads of one SRAM never fall on consecutive  |          | capture moved, which changes the read    | it also reports an access from edge  |
-|       | edges and ``dout`` keeps the word through    |          | timing of three units. Section 5.1 stays | 3 on.                                |
-|       | the hold (found by reading).                 |          | as the requirement states it.            |                                      |
+| 20    | Each hold gives one more processing access   | medium   | The history read grant, the map writes   | ``hold_sram_reads``                  |
+|       | on the first held edge (edge 2), for example |          | and the CFAR reads skip the last running | (``tests/review_cases.sh``). It      |
+|       | a ``history0`` read at address 112. The port |          | edge, and the workspace ``men`` is the   | failed on bd205a5 with ``1           |
+|       | registers take the request of the last       |          | port enable ANDed with ``run``, so no    | processing SRAM accesses on edge 2`` |
+|       | running edge at edge 1, so the macro acts at |          | macro takes a processing access from     | in every hold and passes with the    |
+|       | edge 2 and the enable falls there, against   |          | edge 2 until the release.                | fix. Detections, map and registers   |
+|       | section 5.1. Results stay right, because     |          |                                          | match the reference, and the         |
+|       | reads of one SRAM never fall on consecutive  |          |                                          | sign-off bench, mutants and coverage |
+|       | edges and ``dout`` keeps the word through    |          |                                          | passed again.                        |
+|       | the hold (found by reading).                 |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+

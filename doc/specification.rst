@@ -428,8 +428,22 @@ A read issued with ``men`` and ``ren`` at edge t puts its data on ``dout``
 after edge t, and a capture register takes it at edge t+1. ``dout`` keeps the
 last read word until the next read, and a write leaves it unchanged.
 The processing capture registers are processing registers and stop with the
-hold. A read issued on the last running edge is therefore still on ``dout``
-at release, because nothing else reads that SRAM during a hold, and the
+hold.
+
+An SRAM takes no processing access from edge 2 until the first running edge
+after release. The history and power-map ports serve ingest writes and AHB map
+reads during a hold, so their port registers load no processing access on the
+last running edge. The history read grant, the map writes and the CFAR reads
+therefore also need ``run_next``, the value that the ``rsp_hold`` replicas
+take at the next edge. A refused FFT or CFAR read is issued again after
+release, and a map write waits until then. The workspace port can load an
+access on the last running edge. Its ``men`` is the port enable ANDed with
+``run``, and the macro takes that access on the first running edge after
+release. The read tracking behind the port stops with the hold, so the capture
+still comes one running edge after the access.
+
+A read issued at edge 1 or earlier and not yet captured is still on ``dout``
+at release, because no other read reaches that SRAM during a hold, and the
 capture register loads it on the first running edge.
 
 The power map is the exception, because AHB map reads continue during a hold.

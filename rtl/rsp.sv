@@ -57,6 +57,7 @@ module rsp #(
     logic                 reset_n;
 
     // Hold and abort
+    logic                 run_next;
     logic                 run_fft;
     logic                 run_covariance;
     logic                 run_ldl;
@@ -373,6 +374,7 @@ module rsp #(
         .freeze         (freeze),
         .queue_free     (queue_free),
         .abort          (abort),
+        .run_next       (run_next),
         .run_fft        (run_fft),
         .run_covariance (run_covariance),
         .run_ldl        (run_ldl),
@@ -431,6 +433,7 @@ module rsp #(
         .clk           (clk),
         .reset_n       (reset_n),
         .run           (run_fft),
+        .run_next      (run_next),
         .abort         (abort),
         .scan_en       (scan_en),
         .hist_wr_valid (hist_wr_valid),
@@ -591,6 +594,7 @@ module rsp #(
         .clk                (clk),
         .reset_n            (reset_n),
         .run                (run_map),
+        .run_next           (run_next),
         .abort              (abort),
         .scan_en            (scan_en),
         .restart            (restart),
@@ -624,6 +628,7 @@ module rsp #(
         .clk                  (clk),
         .reset_n              (reset_n),
         .run                  (run_cfar),
+        .run_next             (run_next),
         .abort                (abort),
         .scan_en              (scan_en),
         .cfar_start           (cfar_start),

@@ -6,6 +6,7 @@ module rsp_cfar (
     input  logic        clk,
     input  logic        reset_n,
     input  logic        run,
+    input  logic        run_next,
     input  logic        abort,
     input  logic        scan_en,
 
@@ -153,7 +154,9 @@ module rsp_cfar (
         end
     end
 
-    assign cfar_rd_req  = state == SCAN;
+    // The scan skips the last running edge and reads that probe after the
+    // release, because the map would take the read on the first held edge
+    assign cfar_rd_req  = (state == SCAN) & run_next;
     assign cfar_rd_addr = cell_base + {3'd0, probe, half};
 
     // ========================================================================
@@ -176,7 +179,7 @@ module rsp_cfar (
                     state <= SCAN;
                 end
                 SCAN: begin
-                    if (probe_last) begin
+                    if (probe_last & cfar_rd_req) begin
                         state <= DRAIN;
                     end
                 end
@@ -216,7 +219,9 @@ module rsp_cfar (
                 probe <= left_open ? window_low : range_bin;
             end
             SCAN: begin
-                probe <= probe_next;
+                if (cfar_rd_req) begin
+                    probe <= probe_next;
+                end
             end
             EVALUATE: begin
                 if (step == LAST_STEP) begin
@@ -251,7 +256,7 @@ module rsp_cfar (
         end else if (abort) begin
             tag_valid <= '0;
         end else begin
-            tag_valid <= {tag_valid[1:0], state == SCAN};
+            tag_valid <= {tag_valid[1:0], cfar_rd_req};
         end
     end
 

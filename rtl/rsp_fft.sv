@@ -256,9 +256,7 @@ module rsp_fft (
     // ========================================================================
 
     // Within a step the port runs: write bottom of butterfly k-2, read top of
-    // k, write top of k-1, read bottom of k+2 (k = step - 2). Reads stay two
-    // cycles apart, because a read issued just before a hold lands on dout
-    // during the hold and a second one would replace it before capture.
+    // k, write top of k-1, read bottom of k+2 (k = step - 2).
     logic signed [9:0] butterfly;
     logic        [7:0] index;
     logic        [2:0] stage;
@@ -364,10 +362,16 @@ module rsp_fft (
     // ========================================================================
 
     logic ws_operation;
+    logic ws_enable;
     logic ws_port_clk;
 
     assign ws_operation = engine_on && in_pass && advance &&
                           (is_read ? !from_history : (state == BUTTERFLY));
+
+    // An access loaded on the last running edge waits in the port until the
+    // release, so the macro takes none in a hold and the read tracking below
+    // stays in step with it
+    assign ws_men = ws_enable && run;
 
     rsp_clock_gate ws_port_gate (
         .clk         (clk),
@@ -378,9 +382,9 @@ module rsp_fft (
 
     always_ff @(posedge ws_port_clk or negedge reset_n) begin
         if (!reset_n) begin
-            ws_men <= 1'b0;
+            ws_enable <= 1'b0;
         end else begin
-            ws_men <= ws_operation && !abort;
+            ws_enable <= ws_operation && !abort;
         end
     end
 

@@ -6,6 +6,7 @@ module rsp_history (
     input  logic         clk,
     input  logic         reset_n,
     input  logic         run,
+    input  logic         run_next,
     input  logic         abort,
     input  logic         scan_en,
 
@@ -45,8 +46,10 @@ module rsp_history (
     assign read_bank  = hist_rd_bin[4:2];
     assign conflict   = hist_wr_valid && (write_bank == read_bank);
 
-    // Ingest writes win, the FFT read retries next cycle
-    assign hist_rd_grant = hist_rd_req && run && !abort && !conflict;
+    // Ingest writes win, the FFT read retries next cycle. It also retries
+    // after the last running edge, because a read granted there would reach
+    // the bank on the first held edge.
+    assign hist_rd_grant = hist_rd_req && run && run_next && !abort && !conflict;
 
     // ========================================================================
     // Bank ports
@@ -116,7 +119,7 @@ module rsp_history (
     logic [2:0] landing_bank;
     logic [2:0] captured_bank;
 
-    assign read_advance = run && !(hist_rd_req && conflict);
+    assign read_advance = run && !(hist_rd_req && (conflict || !run_next));
 
     always_ff @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin

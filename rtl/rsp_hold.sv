@@ -11,6 +11,7 @@ module rsp_hold #(
     input  logic [2:0]       queue_free,
     input  logic             abort,
 
+    output logic             run_next,
     output logic             run_fft,
     output logic             run_covariance,
     output logic             run_ldl,
@@ -105,6 +106,7 @@ module rsp_hold #(
         end
     end
 
+    assign run_next       = keep_next;
     assign run_fft        = keep_fft;
     assign run_covariance = keep_covariance;
     assign run_ldl        = keep_ldl;

@@ -8,6 +8,7 @@ module rsp_map #(
     input  logic                clk,
     input  logic                reset_n,
     input  logic                run,
+    input  logic                run_next,
     input  logic                abort,
     input  logic                scan_en,
     input  logic                restart,
@@ -92,17 +93,10 @@ module rsp_map #(
     logic                read_clock;
 
     logic                dout_pending;
-    logic [1:0]          slot_valid;
-    logic                slot_older;
-    logic                head_slot;
-    logic                any_slot;
-    logic [1:0]          slot_freed;
-    logic [1:0]          slot_kept;
     logic                save;
-    logic                save_slot;
-    logic [1:0]          save_enable;
-    logic [63:0]         slot_data [2];
-    logic [1:0]          slot_clock;
+    logic                saved_valid;
+    logic [63:0]         saved_word;
+    logic                save_clock;
     logic                capture_clock;
     logic                holding_clock;
     logic                macro_read;
@@ -132,9 +126,12 @@ module rsp_map #(
     // ========================================================================
 
     // The lower half is collected straight into the SRAM data register, the
-    // upper half waits in upper_powers and moves there with the second write
-    assign write_lower    = run & ~abort & (write_state == 2'd1);
-    assign write_upper    = run & ~abort & (write_state == 2'd2);
+    // upper half waits in upper_powers and moves there with the second write.
+    // A write due on the last running edge waits for the release, because the
+    // macro would take it on the first held edge and the port must stay free
+    // for AHB reads in the hold.
+    assign write_lower    = run & run_next & ~abort & (write_state == 2'd1);
+    assign write_upper    = run & run_next & ~abort & (write_state == 2'd2);
     assign map_write_done = write_upper & write_last;
     assign cell_offset    = {lane_result_cell, 5'd0} + {2'd0, lane_result_cell, 3'd0};
     assign write_active   = abort | restart | take | write_lower | write_upper;
@@ -342,19 +339,12 @@ module rsp_map #(
     // Read data across a hold
     // ========================================================================
 
-    // A processing read issued on the last running edge still executes, and
-    // an AHB read may follow during the hold. Each would overwrite data that
-    // processing has not captured yet, so that word is saved first. At most
-    // two words are outstanding, and the capture register takes the oldest.
+    // A processing read word can wait on dout through a hold. An AHB read in
+    // the hold would replace it, so the word is saved first and the capture
+    // register takes the saved word on release.
     assign macro_read            = port_processing_read | port_ahb_read;
     assign macro_processing_read = port_processing_read & ~abort;
-    assign any_slot              = |slot_valid;
-    assign head_slot             = (&slot_valid) ? slot_older : slot_valid[1];
-    assign slot_freed            = (capture & any_slot) ? (2'b01 << head_slot) : 2'b00;
-    assign slot_kept             = slot_valid & ~slot_freed;
-    assign save                  = ~abort & macro_read & dout_pending & ~(capture & ~any_slot);
-    assign save_slot             = slot_kept[0];
-    assign save_enable           = save ? (2'b01 << save_slot) : 2'b00;
+    assign save                  = ~abort & macro_read & dout_pending & ~capture;
     assign pending_active        = abort | macro_read | capture;
 
     rsp_clock_gate pending_gate (
@@ -367,40 +357,34 @@ module rsp_map #(
     always_ff @(posedge pending_clock or negedge reset_n) begin
         if (!reset_n) begin
             dout_pending <= 1'b0;
-            slot_valid   <= '0;
-            slot_older   <= 1'b0;
+            saved_valid  <= 1'b0;
         end else if (abort) begin
             dout_pending <= 1'b0;
-            slot_valid   <= '0;
+            saved_valid  <= 1'b0;
         end else begin
             if (macro_read) begin
                 dout_pending <= macro_processing_read;
-            end else if (capture & ~any_slot) begin
+            end else if (capture) begin
                 dout_pending <= 1'b0;
             end
 
-            slot_valid <= slot_kept | save_enable;
-            if (save & (slot_kept != 2'b00)) begin
-                slot_older <= ~save_slot;
+            if (save) begin
+                saved_valid <= 1'b1;
+            end else if (capture) begin
+                saved_valid <= 1'b0;
             end
         end
     end
 
-    for (genvar slot = 0; slot < 2; slot++) begin : g_save
-        rsp_clock_gate gate (
-            .clk         (clk),
-            .enable      (save_enable[slot]),
-            .test_enable (scan_en),
-            .gated_clk   (slot_clock[slot])
-        );
+    rsp_clock_gate save_gate (
+        .clk         (clk),
+        .enable      (save),
+        .test_enable (scan_en),
+        .gated_clk   (save_clock)
+    );
 
-        logic [63:0] saved;
-
-        always_ff @(posedge slot_clock[slot]) begin
-            saved <= power_map_dout;
-        end
-
-        assign slot_data[slot] = saved;
+    always_ff @(posedge save_clock) begin
+        saved_word <= power_map_dout;
     end
 
     rsp_clock_gate capture_gate (
@@ -411,10 +395,10 @@ module rsp_map #(
     );
 
     // This is the one capture register with a multiplexer ahead of it, taken
-    // when a hold has moved the word into a save slot
+    // when a hold has moved the word into the save register
     always_ff @(posedge capture_clock) begin
-        if (any_slot) begin
-            cfar_rd_data <= slot_data[head_slot];
+        if (saved_valid) begin
+            cfar_rd_data <= saved_word;
         end else begin
             cfar_rd_data <= power_map_dout;
         end

@@ -6,7 +6,8 @@
 # gates.sh [--base REV] [--gate FILE] [--work WORK] [--timeout SECONDS] [MODULE]...
 #
 # Proves each MODULE (default: every gated module) sequentially equivalent to its ungated
-# version at REV. --gate proves FILE in place of rtl/MODULE.sv. Any result other than a proof is a FAIL.
+# version at REV, with tests/formal/MODULE.patch applied where it exists. --gate proves FILE in
+# place of rtl/MODULE.sv. Any result other than a proof is a FAIL.
 
 set -u
 
@@ -52,7 +53,7 @@ if [ -n "$gate_file" ] && [ ${#modules[@]} -ne 1 ]; then
     exit 1
 fi
 
-for tool in sby yosys yosys-abc git; do
+for tool in sby yosys yosys-abc git patch; do
     command -v $tool > /dev/null || { echo "FAIL gates: $tool not found"; exit 1; }
 done
 
@@ -113,6 +114,17 @@ prove() {
         echo "FAIL gates $name: the ungated $module is not at $base"
         return 1
     fi
+
+    # Functional changes made after the gating are carried into the ungated version
+    local reference="$module at $base"
+    local changes=$formal/$module.patch
+    if [ -f "$changes" ]; then
+        if ! patch -s "$folder/ungated.sv" "$changes" > "$folder/patch.log" 2>&1; then
+            echo "FAIL gates $name: $changes does not apply to $module at $base, see $folder/patch.log"
+            return 1
+        fi
+        reference="$reference with $module.patch"
+    fi
     sed "s/^module $module\b/module ${module}_gold/" "$folder/ungated.sv" > "$folder/gold.sv"
     local gate=${gate_file:-$root/rtl/$module.sv}
     if ! grep -q "^module $module\b" "$gate"; then
@@ -153,13 +165,13 @@ prove() {
     local verdict
     verdict=$(grep -oE 'DONE \([A-Z]+, rc=[0-9]+\)' "$folder/sby.log" | tail -1)
     if [ "$verdict" = "DONE (PASS, rc=0)" ]; then
-        echo "PASS gates $name: equivalent to $module at $base from reset ($((SECONDS - started)) s)"
+        echo "PASS gates $name: equivalent to $reference from reset ($((SECONDS - started)) s)"
         return 0
     fi
     if [ "$verdict" = "DONE (FAIL, rc=2)" ]; then
         local frame
         frame=$(grep -oE 'asserted in frame [0-9]+' "$folder/sby.log" | grep -oE '[0-9]+$' | head -1)
-        echo "FAIL gates $name: outputs differ from $module at $base at step ${frame:-unknown}," \
+        echo "FAIL gates $name: outputs differ from $reference at step ${frame:-unknown}," \
              "trace $folder/proof/engine_0/trace.vcd"
     else
         echo "FAIL gates $name: no proof (${verdict:-sby stopped}), see $folder/sby.log"

@@ -8,6 +8,7 @@ module rsp_map_miter #(
     input  logic                clk,
     input  logic                reset_n,
     input  logic                run,
+    input  logic                run_next,
     input  logic                abort,
     input  logic                scan_en,
     input  logic                restart,
@@ -97,15 +98,8 @@ module rsp_map_miter #(
     end
 
     // The data registers have no reset, so both copies start from the same unknown contents
-    logic [63:0] gold_saved [2];
-    logic [63:0] gate_saved [2];
     logic [15:0] gold_power [8];
     logic [15:0] gate_power [8];
-
-    for (genvar slot = 0; slot < 2; slot++) begin : g_save
-        assign gold_saved[slot] = gold.g_save[slot].saved;
-        assign gate_saved[slot] = gate.g_save[slot].saved;
-    end
 
     for (genvar vector = 0; vector < 8; vector++) begin : g_slot
         assign gold_power[vector] = gold.g_slot[vector].power;
@@ -117,7 +111,7 @@ module rsp_map_miter #(
             assume (!reset_n);
             assume (gold_out.cfar_rd_data == gate_out.cfar_rd_data);
             assume (gold_out.map_rd_data == gate_out.map_rd_data);
-            assume (gold_saved == gate_saved);
+            assume (gold.saved_word == gate.saved_word);
             assume (gold_power == gate_power);
         end
         assert (gold_out == gate_out);
