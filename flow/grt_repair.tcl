@@ -57,7 +57,9 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# The router writes its congestion report only where overflow remains
 set congestion $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
+file delete -force $congestion
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion
