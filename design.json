@@ -72,8 +72,7 @@
       "+test=framing",
       "+test=overrun,overrun_repeat",
       "+test=zero_loading",
-      "+test=bist,bist_counters",
-      "+test=review_case16,review_case17,review_case17b",
+      "+test=bist,bist_counters,review_case16,review_case17,review_case17b",
       "+test=bist_fault",
       "+test=settings"
     ]
