@@ -318,6 +318,8 @@ shift at 20 MHz, so the longest chain loads in 30.4 us. ``test_mode`` is
 held at 1 throughout scan, which bypasses the reset synchronizers so that
 ``rst_n`` acts directly. ``scan_en`` is 1 during shift, which also opens
 every clock gate, and 0 during capture. Both are 0 in normal operation.
+During scan, ``rst_n`` and ``hresetn`` may change only while both clocks are
+stopped.
 
 8.2 SRAM BIST
 -------------

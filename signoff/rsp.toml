@@ -158,6 +158,12 @@ modes  = ["func"]
 reason = "hresetn clears the core-side ready flag of the bridge, whose release is synchronized into clk"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "hresetn"]
+modes  = ["shift"]
+reason = "in the shift mode test_mode bypasses the reset synchronizers, so rst_n and hresetn reach the flops directly, and with scan_en free their capture paths too; a scan test changes the resets only while both clocks are stopped"
+
+[[crossing]]
 scheme = "reset"
 from   = ["core_reset_sync.stage2"]
 modes  = ["func"]
