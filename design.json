@@ -67,6 +67,7 @@
       "+test=idle",
       "+test=backpressure",
       "+test=freeze_map",
+      "+test=freeze_loads",
       "+test=ahb,hold_counters,reset_counters",
       "+test=resets",
       "+test=framing",

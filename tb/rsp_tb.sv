@@ -137,7 +137,7 @@ module rsp_tb;
     function automatic void finish_run();
         int probe_errors;
         if (finished) return;
-        probe_errors = macro_rule_errors + hold_errors + map_write_errors;
+        probe_errors = macro_rule_errors + hold_errors + map_write_errors + load_order_errors;
         figure("cycles", cycle);
         finished = 1;
         if (errors == 0 && probe_errors == 0) begin
@@ -2517,6 +2517,244 @@ module rsp_tb;
         irq_expect(where, 1'b0);
     endtask
 
+    // ========================================================================
+    // Holds at the end of FFT loads
+    // ========================================================================
+
+    // Edges carry the cycle count that the falling edge after them sees. A load reads one history
+    // word per slot, and a read after a full load or a long pause starts the next.
+    localparam int LOAD_READS   = 64;
+    localparam int UPDATE_LOADS = 40;
+    localparam int LOAD_PAUSE   = 300;
+    localparam int EDGE_RING    = 1024;
+
+    bit      edges_watched   = 0;
+    realtime clk_rise_time   = 0;
+    realtime clk_step        = 0;
+    realtime hclk_fall_time  = 0;
+    realtime hclk_step       = 0;
+    bit      edge_access [EDGE_RING];
+    bit      edge_write  [EDGE_RING];
+    realtime edge_time   [EDGE_RING];
+    longint  load_read_edges [LOAD_READS];
+    int      load_reads      = 0;
+    int      loads_seen      = 0;
+    longint  last_read_edge  = -1000;
+    realtime latency_low     = 0;
+    realtime latency_high    = 0;
+    bit      latency_known   = 0;
+
+    always @(posedge clk) begin
+        if (clk_rise_time > 0) clk_step = $realtime - clk_rise_time;
+        clk_rise_time = $realtime;
+    end
+
+    always @(negedge hclk) begin
+        if (hclk_fall_time > 0) hclk_step = $realtime - hclk_fall_time;
+        hclk_fall_time = $realtime;
+    end
+
+    always @(negedge clk) begin
+        if (edges_watched) note_edge();
+    end
+
+    // Processing accesses and history writes of the last rising edge
+    function automatic void note_edge();
+        int slot;
+        bit read;
+        slot = int'(cycle % EDGE_RING);
+        read = 0;
+        edge_write[slot] = 0;
+        for (int m = 0; m < 5; m++) begin
+            if (last_read_time[m] == clk_rise_time) read = 1;
+            if (last_write_time[m] == clk_rise_time) edge_write[slot] = 1;
+        end
+        edge_time[slot]   = clk_rise_time;
+        edge_access[slot] = read || last_read_time[5] == clk_rise_time || last_write_time[5] == clk_rise_time
+                            || last_read_time[7] == clk_rise_time || last_write_time[7] == clk_rise_time;
+
+        if (read) begin
+            if (load_reads >= LOAD_READS || cycle - last_read_edge > LOAD_PAUSE) begin
+                loads_seen++;
+                load_reads = 0;
+            end
+            if (load_reads < LOAD_READS) load_read_edges[load_reads] = cycle;
+            load_reads++;
+            last_read_edge = cycle;
+        end
+    endfunction
+
+    function automatic bit accessed(longint number);
+        return edge_access[int'(number % EDGE_RING)];
+    endfunction
+
+    // First edge at or after a time
+    function automatic longint edge_from(realtime at);
+        return cycle + longint'($ceil((at - clk_rise_time) / clk_step));
+    endfunction
+
+    // The delay from the falling hclk edge that drives a CTRL write to the first clk edge that the
+    // write holds or runs is learnt from the holds seen so far. The first guess only has to place
+    // the first hold where the SRAM accesses show its edges.
+    function automatic longint effect_edge(realtime driven);
+        if (!latency_known) return edge_from(driven + 12 * clk_step);
+        return edge_from(driven + (latency_low + latency_high) / 2.0);
+    endfunction
+
+    function automatic void learn_latency(realtime driven, longint held);
+        realtime low;
+        realtime high;
+        low  = edge_time[int'((held - 1) % EDGE_RING)] - driven;
+        high = edge_time[int'(held % EDGE_RING)] - driven;
+        if (latency_known && low < latency_high && high > latency_low) begin
+            if (low > latency_low) latency_low = low;
+            if (high < latency_high) latency_high = high;
+        end else begin
+            latency_low  = low;
+            latency_high = high;
+        end
+        latency_known = 1;
+    endfunction
+
+    // The write is posted just after a falling hclk edge, so the master drives it on the next
+    task automatic freeze_write(bit freeze, int falls, output realtime driven);
+        logic [31:0] control;
+        repeat (falls) @(negedge hclk);
+        #1;
+        driven  = hclk_fall_time + hclk_step;
+        control = register_model[REG_CTRL[6:2]];
+        control[CTRL_FREEZE] = freeze;
+        reg_write(REG_CTRL, control);
+    endtask
+
+    // Falls to wait before the write whose effect edge comes nearest the target, or the first whose
+    // effect edge lies an odd number of edges after the target
+    function automatic int falls_for(longint target, bit odd_after);
+        longint effect;
+        longint distance;
+        longint best_distance;
+        int     best;
+        best          = 1;
+        best_distance = 1_000_000;
+        for (int falls = 1; falls < 400; falls++) begin
+            effect   = effect_edge(hclk_fall_time + (falls + 1) * hclk_step);
+            distance = effect > target ? effect - target : target - effect;
+            if (odd_after) begin
+                if (effect > target && distance % 2 == 1) return falls;
+            end else if (distance < best_distance) begin
+                best          = falls;
+                best_distance = distance;
+            end
+        end
+        return best;
+    endfunction
+
+    // Holds aimed two edges past the SRAM access of one of the last two history reads of a load,
+    // where no read follows two edges later. A read return that changes state on held edges hands
+    // the FFT a stale word after such a hold when it has an odd number of held edges, and the
+    // detections and the map then differ from the model.
+    task automatic run_freeze_loads();
+        longint      first;
+        longint      target;
+        longint      planned;
+        longint      held;
+        longint      length;
+        longint      last_read [2];
+        realtime     raised;
+        realtime     released;
+        string       unclear;
+        int          offset [2];
+        int          hits;
+        int          last_hits;
+        int          attempts;
+        int          seen;
+        int          pick;
+        int          update;
+        bit          valid;
+        longint      start;
+
+        start_run("workload");
+        edges_watched = 1;
+        start_feed();
+        offset    = '{1_000_000, 1_000_000};
+        hits      = 0;
+        last_hits = 0;
+        attempts  = 0;
+
+        while (loads_seen < UPDATE_LOADS * expected_updates) begin
+            seen  = loads_seen;
+            start = cycle;
+            while (loads_seen == seen && cycle - start < 100_000) @(negedge clk);
+            if (loads_seen == seen) break;
+            first  = load_read_edges[0];
+            update = (loads_seen - 1) / UPDATE_LOADS;
+
+            // Offsets of reads 63 and 64 from a load with no hold before them
+            if (offset[1] == 1_000_000) begin
+                while (load_reads < LOAD_READS && cycle - first < 1000) @(negedge clk);
+                if (load_reads >= LOAD_READS) begin
+                    offset[0] = int'(load_read_edges[LOAD_READS - 2] - first);
+                    offset[1] = int'(load_read_edges[LOAD_READS - 1] - first);
+                end
+                continue;
+            end
+
+            // Raise
+            pick   = attempts % 2;
+            target = first + offset[pick] + 2;
+            attempts++;
+            @(negedge hclk);
+            #1;
+            freeze_write(1'b1, falls_for(target, 0), raised);
+            planned = effect_edge(raised);
+
+            // Release, after the monitors' hold check has armed
+            repeat (5) @(negedge clk);
+            @(negedge hclk);
+            #1;
+            freeze_write(1'b0, falls_for(planned, 1), released);
+            repeat (24) @(negedge clk);
+
+            // First edge of the hold and its length, from the SRAM accesses
+            held = edge_from(raised);
+            while (held < cycle - 4 && (accessed(held) || accessed(held + 1) || accessed(held + 2) || accessed(held + 3))) begin
+                held++;
+            end
+            length = 0;
+            while (held + length < cycle && !accessed(held + length)) length++;
+            valid = held < cycle - 4 && held + length < cycle && accessed(held - 1) && accessed(held - 2)
+                    && accessed(held - 3) && !edge_write[int'(held % EDGE_RING)];
+            if (valid) learn_latency(raised, held);
+
+            last_read[0] = load_read_edges[LOAD_READS - 2];
+            last_read[1] = load_read_edges[LOAD_READS - 1];
+            if (valid && load_reads >= LOAD_READS && length % 2 == 1
+                && (held == last_read[0] + 2 || held == last_read[1] + 2)) begin
+                hits++;
+                if (update == expected_updates - 1) last_hits++;
+            end
+            if (load_reads >= LOAD_READS && held > last_read[1]) begin
+                if (last_read[0] - first < offset[0]) offset[0] = int'(last_read[0] - first);
+                if (last_read[1] - first < offset[1]) offset[1] = int'(last_read[1] - first);
+            end
+            unclear = valid ? "" : " (unclear)";
+            note($sformatf("load %0d: aimed at edge %0d, held from edge %0d for %0d edges%s, reads 63 and 64 at edges %0d and %0d",
+                           loads_seen, target - first, held - first, length, unclear, last_read[0] - first,
+                           last_read[1] - first));
+        end
+        edges_watched = 0;
+        note($sformatf("%0d holds, %0d of them started two edges past one of the last reads with odd lengths, %0d in the last update",
+                       attempts, hits, last_hits));
+        if (last_hits == 0) begin
+            fail("no hold in the last update started two edges past one of the last reads of a load with an odd length");
+        end
+
+        wait_feed();
+        finish_stream(150_000);
+        compare_map();
+        check_registers();
+    endtask
+
 `ifdef RSP_TB_HOLD_EDGES
     // ========================================================================
     // SRAM accesses in a processing hold
@@ -2841,7 +3079,7 @@ module rsp_tb;
             run_test();
         end
 
-        if (macro_rule_errors + hold_errors + map_write_errors > 0) begin
+        if (macro_rule_errors + hold_errors + map_write_errors + load_order_errors > 0) begin
             fail("SRAM monitor errors");
         end
         finish_run();
@@ -2853,6 +3091,7 @@ module rsp_tb;
             "idle":           run_idle();
             "backpressure":   run_backpressure();
             "freeze_map":     run_freeze_map();
+            "freeze_loads":   run_freeze_loads();
             "ahb":            run_ahb();
             "resets":         run_resets();
             "framing":        run_framing();

@@ -33,6 +33,7 @@ module rsp_tb_macro_monitor
         if (monitors_armed && macro >= 0 && bist_enable === 1'b0 && memory_enable === 1'b1) begin
             note_access($realtime, macro, write_enable === 1'b1, read_enable === 1'b1);
             log_access($realtime, macro, write_enable === 1'b1, read_enable === 1'b1, int'(address));
+            if (macro <= 4 && read_enable === 1'b1) note_history_read($realtime, macro, int'(address));
 
             // A write with A_REN high is the kit's write-through, which puts the written word on
             // A_DOUT. The design relies on a write leaving A_DOUT with the last read word.

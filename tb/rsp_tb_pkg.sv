@@ -124,6 +124,7 @@ package rsp_tb_pkg;
     bit          processing_stopped = 0;
     int          hold_errors        = 0;
     int          map_write_errors   = 0;
+    int          load_order_errors  = 0;
 
     realtime     trigger_time          = 0;
     bit          update_open           = 0;
@@ -138,6 +139,7 @@ package rsp_tb_pkg;
 
     realtime     last_processing_access_time = 0;
     int          history_reads [5]           = '{default: 0};
+    int          loading_range_bin           = -1;
 
     // Every functional access with its time, for the hold tests
     typedef struct {
@@ -245,6 +247,24 @@ package rsp_tb_pkg;
                          macro, write, read, now);
             end
         end
+    endfunction
+
+    // FFT load order
+    // An update reads range bin r from bank r/4, address bits [8:7] holding r mod 4, and loads range
+    // bins 0 to 19 in order. A read keeps the range bin of the last one, takes the next, or starts
+    // again at 0, because BIST or a core reset can stop an update part way.
+    function automatic void note_history_read(realtime now, int macro, int address);
+        int range_bin;
+        range_bin = 4 * macro + (address >> 7) % 4;
+        if (loading_range_bin >= 0 && range_bin != 0 && range_bin != loading_range_bin &&
+            range_bin != loading_range_bin + 1) begin
+            load_order_errors++;
+            if (load_order_errors <= 5) begin
+                $display("BENCH FAIL history%0d read at address %0d (range bin %0d) after a read of range bin %0d at %0t",
+                         macro, address, range_bin, loading_range_bin, now);
+            end
+        end
+        loading_range_bin = range_bin;
     endfunction
 
 endpackage
