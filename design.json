@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=idle",
       "+test=backpressure",
-      "+test=freeze_map",
+      "+test=freeze_map,freeze_loads",
       "+test=ahb,hold_counters,reset_counters",
       "+test=resets",
       "+test=framing",
