@@ -66,15 +66,15 @@
       "+test=workload",
       "+test=idle",
       "+test=backpressure",
-      "+test=freeze_map,freeze_loads",
+      "+test=freeze_map",
+      "+test=freeze_loads",
       "+test=ahb,hold_counters,reset_counters",
       "+test=resets",
       "+test=framing",
       "+test=overrun,overrun_repeat",
       "+test=zero_loading",
       "+test=bist,bist_counters,review_case16,review_case17,review_case17b",
-      "+test=bist_fault",
-      "+test=settings"
+      "+test=bist_fault,settings"
     ]
   },
   "spec": "doc/specification.rst",

@@ -528,7 +528,8 @@ captured by a flop within 30 um of its pin with no logic between, and the SRAM
 clock pins are driven early (section 8). The input hold times at the slow
 corner are 1.05 ns on ``A_DIN`` and ``A_BM`` and 0.85 ns on ``A_ADDR``, so
 every SRAM input comes from a flop and hold repair adds delay cells in the
-channels.
+channels. The one exception is the workspace ``men``, which is its port flop
+ANDed with the ``run`` replica flop of ``rsp_fft`` (section 5.3).
 
 7 Floorplan
 ===========
