@@ -154,7 +154,7 @@ proc port_lines {delays} {
                 }
                 foreach value [lsort -real [dict keys $by_value]] {
                     set ports [lsort -dictionary -unique [dict get $by_value $value]]
-                    lappend lines "set_${kind}_delay -clock $clock -$side $value \[get_ports {$ports}\] -add_delay"
+                    lappend lines "set_${kind}_delay -clock $clock -$side $value -add_delay \[get_ports {$ports}\]"
                 }
             }
         }
