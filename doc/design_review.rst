@@ -365,3 +365,43 @@ so it builds only with ``RSP_TB_HOLD_EDGES`` and runs in
 |       | edges and ``dout`` keeps the word through    |          |                                          | passed again.                        |
 |       | the hold (found by reading).                 |          |                                          |                                      |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
+
+8 Review of the Hold and BIST Entry Fixes
+=========================================
+
+The RTL change from bd205a5 to 7228d3b (overrun event, BIST entry of cases
+16 and 17, first held edge of case 20) had one review of its own, given
+only the specification and the change. The reviewer worked the cases edge
+by edge and ran two Icarus harnesses of the changed units against a plain
+SRAM model. One ran ``rsp_hold``, ``rsp_map``, ``rsp_cfar`` and
+``rsp_det_queue`` through a full CFAR pass under random holds, holds that
+change every cycle, queue back-pressure and random AHB map reads. The other
+ran ``rsp_hold``, ``rsp_history`` and ``rsp_fft`` through one update under
+random holds with ingest writes that conflict with the reads. The detection
+stream and the x-vectors matched the run without holds in every seed, and
+no macro took a processing access on a held edge. Copies with each part of
+the fix undone failed both harnesses. The overrun and BIST entry parts were
+worked by reading only.
+
+No fault was found. Three observations are recorded below.
+
+* History reads, CFAR reads and map writes wait while the hold request
+  changes every cycle. Only queue back-pressure can do that, and it ends
+  once CFAR stops pushing, so it costs throughput only.
+* A trigger can still be taken in the one cycle in which the BIST start
+  edge is seen, because ``ingest_stop`` rises at the following edge, the
+  same edge as ``STATUS.BIST_BUSY``. This lies at the boundary of section
+  10.2 and was not run in a harness.
+* The workspace ``men`` is no longer a flop output. Section 6 of the
+  specification now names it as the one SRAM input behind a gate, and
+  sign-off timed its path.
+
+The mutant run of the sign-off bench at 3a923d0 left two survivors. Mutant
+102 loads the read tracking of ``rsp_history`` wrongly on an abort and on
+held edges, which shows only when a hold with an odd number of held edges
+starts two edges after the first or the last two history reads of an FFT
+load. The bench run ``freeze_loads`` aims holds at those edges and catches
+it. Mutant 14 makes the bank-2 compare of the history read port ignore bit
+2 of the bank number, so bank 2 would also answer bank 6 (range bins 24 to
+27), which no reachable range bin selects. It survives, and no test of the
+ports can catch it.

@@ -14,9 +14,9 @@ asynchronous clocks, ``clk`` at 117.5 MHz and ``hclk`` at 48 MHz, and eight
 single-port SRAMs inside. Ports, registers and stream formats are given in
 Bittern-RSP Interface, and the design in Bittern-RSP Specification.
 
-The measured figures in this datasheet come from the layout of runs 18 and
-19, signed off in run 21, and from sign-off's report of run 20 on the same
-layout (section 11).
+The measured figures in this datasheet come from layout 1.4, made in run 24,
+and from sign-off's report of run 25 on it, in which every group but DRC
+passed (section 11).
 
 2 Outline and Pins
 ==================
@@ -31,14 +31,14 @@ south-west corner, and the positions below are measured from it.
 
 The picture below shows the routed block with its macros, the edge of each
 macro that carries its signal pins, the keep-out and the four port rows. It
-was drawn for run 12, and the macros, keep-out and ports of runs 18 and 19
+was drawn for run 12, and the macros, keep-out and ports of run 24
 are the same.
 
 .. figure:: ../runs/12_macros.png
    :width: 600
    :alt: rsp outline with eight named SRAMs, their pin edges, the PVT keep-out and the port rows
 
-   Run 12, whose macros and ports runs 18 and 19 keep: SRAM pin edges in orange,
+   Run 12, whose macros and ports run 24 keeps: SRAM pin edges in orange,
    signal ports as ticks with their count per edge. Drawn by
    scripts/macro_picture.py from the routed DEF of run 12.
 
@@ -49,7 +49,7 @@ Signal pins lie on the die edge. North and south pins are on Metal2 and
 their position is x, and west and east pins are on Metal3 and their
 position is y. Bus bits run in ascending order at the pitch given, except
 that ``scan_in`` and ``scan_out`` alternate, so each has twice the pitch.
-The table below is generated from the final DEF of run 19 by
+The table below is generated from the final DEF of run 24 by
 ``python3 scripts/pin_table.py DEF --update doc/integration.rst``, and no pin
 has moved since run 16.
 
@@ -110,17 +110,17 @@ keep-out and routes to it on TopMetal2.
 
 The monitor must sense the hot spot of the block. Under the testbench's
 workload activity at the typical corner, the power of the final layout of
-run 19 was summed by the own hot-spot check in 150 um windows on a grid of
+run 24 was summed by the own hot-spot check in 150 um windows on a grid of
 which the keep-out is one window. The figures are given below.
 
 =====================================  ==================================
-Figure                                 Run 19 layout
+Figure                                 Run 24 layout
 =====================================  ==================================
-hottest window, centre                 (940, 857) um
-hottest window, power density          44.9 mW/mm2
-mean over occupied windows             6.3 mW/mm2
-position against the keep-out          adjacent on the south, 150 um
-                                       centre to centre
+hottest window, centre                 (790, 857) um
+hottest window, power density          34.7 mW/mm2
+mean over occupied windows             6.2 mW/mm2
+position against the keep-out          adjacent on the south-west
+                                       diagonal, 212 um centre to centre
 =====================================  ==================================
 
 This is a map of instance power, not a thermal simulation.
@@ -133,7 +133,7 @@ This is a map of instance power, not a thermal simulation.
 
 The block's VDD and VSS pins are its TopMetal1 straps, which run north to
 south over the full height of the die. The table below is generated from the
-final DEF of run 19 by the same command as the pin table, and it is unchanged
+final DEF of run 24 by the same command as the pin table, and it is unchanged
 from run 16. Positions are those of the strap centres from the west edge.
 
 .. begin generated straps
@@ -163,20 +163,20 @@ VSS     56.7        75.6        2.2         22
 ======  ==========  ==========  ==========  =======
 
 The VDD and VSS stripes are interleaved at half the pitch. The crossings of
-this grid with the straps of run 19, 660 on VDD and 682 on VSS, are the feed
+this grid with the straps of run 24, 660 on VDD and 682 on VSS, are the feed
 points of the block's static IR analysis, and scripts/power_sources.py writes
 them from the routed straps. A grid at another pitch or phase moves the feed
 points, and the drop must then be checked again.
 
 The block's share of the chip's drop budget is 2.5% of the supply on each
-rail. The static drop of the run 19 layout at 1.20 V, measured by the
-sign-off of run 20 with its workload power of 16.45 mW, is given below.
+rail. The static drop of the run 24 layout at 1.20 V, measured by the
+sign-off of run 25 with its workload power of 16.24 mW, is given below.
 
 ======  =================  ===========  ======
 Rail    Worst drop (mV)    Share (%)    Limit
 ======  =================  ===========  ======
-VDD     0.406              0.034        2.5%
-VSS     0.618              0.052        2.5%
+VDD     0.534              0.045        2.5%
+VSS     0.419              0.035        2.5%
 ======  =================  ===========  ======
 
 Each crossing is an ideal source in this analysis, so the drop in the
@@ -187,19 +187,19 @@ by the chip's own budget.
 ---------
 
 The power at the typical corner (1.20 V, 25 C) of the final netlist and
-parasitics of run 19 is given below. It was measured by the own power ratio
+parasitics of run 24 is given below. It was measured by the own power ratio
 check with the testbench's workload and idle activity over its power window of
 40,000 ``clk`` cycles (340.4 us).
 
 ===============  ====================  ===========
 Activity         Standard cells (mW)   SRAMs (mW)
 ===============  ====================  ===========
-workload         21.92                 3.85
-idle             3.05                  0.34
+workload         21.58                 3.85
+idle             2.98                  0.34
 ===============  ====================  ===========
 
-The idle figure is 13.9% of the workload figure for the standard cells,
-within the limit of 15%. The workload power of 16.45 mW from run 20's
+The idle figure is 13.8% of the workload figure for the standard cells,
+within the limit of 15%. The workload power of 16.24 mW from run 25's
 sign-off in section 4.2 includes the SRAMs and is the mean over the whole
 workload run of 1.32 ms from reset, not over this window.
 
@@ -211,22 +211,22 @@ edge. The paths between them pass the bus bridge and are bounded to one
 ``clk`` period (8.5106 ns), and the chip needs no phase relation between
 them.
 
-The insertion delay of the run 19 layout in the ``func`` mode, as the clock
-arrival at the flops in the timing reports of run 20's sign-off, is given
-below. Skew is the spread from the earliest to the latest flop. ``clk``
-drives 10,316 flops and ``hclk`` 93. The SRAM clock pins hang on an early
+The insertion delay of the run 24 layout in the ``func`` mode, as the clock
+arrival at the flops in the timing reports of sign-off on that layout, is
+given below. Skew is the spread from the earliest to the latest flop.
+``clk`` drives 10,250 flops and ``hclk`` 93. The SRAM clock pins hang on an early
 branch of their own (Bittern-RSP Specification, section 8) and are not among
 them.
 
 =======  ===============  ================  =================  ===============  ========
 Clock    Corner           Earliest (ns)     Mean (ns)          Latest (ns)      Skew (ns)
 =======  ===============  ================  =================  ===============  ========
-clk      slow_1p08V_125C  2.283             3.521              4.145            1.862
-clk      typ_1p20V_25C    1.400             2.158              2.534            1.134
-clk      fast_1p32V_m40C  0.916             1.403              1.638            0.722
-hclk     slow_1p08V_125C  0.548             0.708              1.035            0.487
-hclk     typ_1p20V_25C    0.341             0.445              0.653            0.311
-hclk     fast_1p32V_m40C  0.222             0.294              0.433            0.211
+clk      slow_1p08V_125C  2.296             3.539              4.133            1.837
+clk      typ_1p20V_25C    1.405             2.166              2.507            1.102
+clk      fast_1p32V_m40C  0.918             1.407              1.613            0.695
+hclk     slow_1p08V_125C  0.536             0.713              1.054            0.518
+hclk     typ_1p20V_25C    0.337             0.448              0.664            0.327
+hclk     fast_1p32V_m40C  0.223             0.297              0.442            0.219
 =======  ===============  ================  =================  ===============  ========
 
 The tree is built without latency balancing, so each gated subtree clocks
@@ -242,10 +242,12 @@ is moved up its subtree.
 
 Sign-off measures the spread of the port registers against the mean arrival
 of every register of their clock, which is the mean column above, and not
-against the mean of the port registers alone. In run 20 the 131 port
-registers of ``clk`` lie within 0.225 ns of that mean at slow, 0.120 ns at
-typical and 0.080 ns at fast (limit 0.5 ns), and the 91 of ``hclk`` within
-0.327, 0.208 and 0.140 ns (limit 0.625 ns). The port budgets of section 6
+against the mean of the port registers alone. In run 25 the 131 port
+registers of ``clk`` lie within 0.391 ns of that mean at slow, 0.234 ns at
+typical and 0.149 ns at fast (limit 0.5 ns), and the 91 of ``hclk`` within
+0.341, 0.216 and 0.145 ns (limit 0.625 ns). In the ``shift`` mode
+``scan_en`` makes every register of ``clk`` a port register, and they lie
+within 1.243 ns of the mean at slow (limit 1.5 ns). The port budgets of section 6
 count from the same mean arrivals. The Liberty views of section 10 hold the
 arcs at the ports with the insertion delay inside them, and they carry no
 on-chip variation (section 11).
@@ -312,9 +314,9 @@ ready, at most 7 ``hclk`` periods after the release.
 8.1 Scan
 --------
 
-The final netlist of run 19 has 18 chains, 17 in ``clk`` of at most 607 flops
-and one in ``hclk`` of 93, with 10,409 flops on the chains. Both clocks
-shift at 20 MHz, so the longest chain loads in 30.4 us. ``test_mode`` is
+The final netlist of run 24 has 18 chains, 17 in ``clk`` of at most 603 flops
+and one in ``hclk`` of 93, with 10,343 flops on the chains. Both clocks
+shift at 20 MHz, so the longest chain loads in 30.2 us. ``test_mode`` is
 held at 1 throughout scan, which bypasses the reset synchronizers so that
 ``rst_n`` acts directly. ``scan_en`` is 1 during shift, which also opens
 every clock gate, and 0 during capture. Both are 0 in normal operation.
@@ -377,7 +379,7 @@ load checks on the nets driven by ``A_DOUT`` use 64 fF.
 ===============
 
 The chip receives the views listed below. All are built by ``make views``
-from the routed database of the release run (run 21) into build/rsp/views,
+from the routed database of the sign-off run into build/rsp/views,
 and none is kept in the repository.
 
 ==========================  ============================================================
@@ -418,51 +420,47 @@ are listed in the LEF's header and in rsp.keepout.txt.
 11 Runs Behind These Figures
 ============================
 
-The layout is that of runs 18 and 19, with the RTL of commit b279eeb, which
-fixes design review case 15 in ``rsp_ingest``. Run 18 made every stage
-through routing at b279eeb in a clean clone. Run 19 made the ECO and
-finishing stages again at 3ed0dd5 on the routed database of run 18, with an
-ECO that judges the port registers against the mean of all the registers of
-``clk`` and repairs setup to a margin of 0.15 ns. The floorplan steps of the
-flow have not changed since run 16, so the outline, macros, pins, straps and
-keep-out are those of release 1.2.
+Layout 1.4 is that of run 24, ``make finish`` at commit 7228d3b in a clean
+clone with an empty build folder. Its RTL fixes the overrun status, BIST
+entry (design review cases 16 and 17) and the first held edge of a
+processing hold (case 20), and its constraints time ``scan_en``,
+``scan_in`` and ``scan_out`` at 20 ns in the ``shift`` mode. The floorplan
+steps of the flow have not changed since run 16, so the outline, macros,
+pins, straps and keep-out are those of release 1.2.
 
-Run 20 is ``make signoff`` at 3ed0dd5 on this layout, which kept every stage
-of runs 18 and 19 because their inputs had not changed. Every design group
-passed, among them DRC with no violation and LVS. The run ended in
-``SIGNOFF FAIL`` only on the project's record of figures, which still held
-those of release 1.2 and has since been renewed from this layout. The worst
-setup slack is +0.056 ns (``func``, slow). The worst hold slack is +0.077 ns
-(fast), on the removal check from the core reset synchronizer. Run 21 is
-``make signoff`` at commit 9c2844c, which signed the same layout again with
-the same stage keys and the renewed record. Its verdict is ``SIGNOFF PASS``,
-so this layout is release 1.3.
+Run 25 is ``make signoff`` at commit 3a923d0 on this layout, which kept
+every stage of run 24 because their inputs had not changed. Every group but
+DRC passed, among them LVS, IR, gate-level simulation and the register
+comparison with the RTL. DRC had not finished when this datasheet was
+written, so layout 1.4 is not signed off and release 1.3 (commit 9c2844c,
+run 21) remains the signed-off release. The worst setup slack is +0.165 ns
+(``func``, slow), the worst recovery slack +0.079 ns (``shift``, slow, from
+``rst_n`` through the test bypass) and the worst hold slack +0.088 ns
+(fast).
 
 The timing, clock arrival, port skew, IR and sign-off power figures of this
-datasheet come from sign-off's report of run 20. The hot spot, power table,
-SRAM clock lead and scan figures come from the own checks on the run 19
-layout at 9c2844c, the margins below from the model check that followed
-them, and the pin and strap tables from the final DEF of run 19.
+datasheet come from sign-off's report on layout 1.4. The hot spot, power
+table, SRAM clock lead and scan figures come from ``make checks`` on the
+same layout, the margins below from ``make check-model`` on it, and the pin
+and strap tables from the final DEF of run 24.
 
-The idle standard-cell power is 13.9% of the workload power on this layout,
-within the 15% limit, and the own checks of run 20 gave the same ratio. The
-SRAM clock pins lead their first capture register by 0.420 ns
-(``history4``) to 0.562 ns (``workspace``) at the slow corner, against at
-least 0.40 ns. One target of the block misses on this layout, because no
-``A_DOUT`` capture flop lies within 30 um of its pin. The worst lies
-313.4 um away (``history4``).
+The idle standard-cell power is 13.8% of the workload power on this layout,
+within the 15% limit. The SRAM clock pins lead their first capture register
+by 0.448 ns (``history2``) to 0.547 ns (``history1``) at the slow corner,
+against at least 0.40 ns. One target of the block misses on this layout,
+because no ``A_DOUT`` capture flop lies within 30 um of its pin. The worst
+lies 323.1 um away (``history3``).
 
-The views of this layout were built at 9c2844c and checked against flat
-timing of the netlist and SPEF. Without derates the models equal flat timing
-on every setup and hold arc (216 and 217 arcs) and lie within 0.0044 ns of it
-on the 192 clock-to-output arcs, at both corners. The LEF matches the GDS in
-size and in its 225 pins. The timing models are nominal. Under the 5% on-chip
-variation derates of sign-off, flat timing at the ports is worse than the
-models by up to 0.283 ns of setup and 0.249 ns of hold at the slow corner,
-and 0.115 and 0.101 ns at the fast corner. The worst setup arc is at
-``cir_bin[3]`` and the worst hold arc at ``cir_bin[4]``, at both corners.
-The chip must therefore time the block's ports with its own derates on the
-model arcs or keep that margin.
+The views of this layout were built from the working tree of commit 4f510ad
+and checked against flat timing of the netlist and SPEF. Without derates
+the models equal flat timing on every setup and hold arc (216 and 217 arcs)
+and lie within 0.0053 ns of it on the 192 clock-to-output arcs, at both
+corners. The LEF matches the GDS in size and in its 225 pins. The timing
+models are nominal. Under the 5% on-chip variation derates of sign-off, flat
+timing at the ports is worse than the models by up to 0.353 ns of setup and
+0.249 ns of hold at the slow corner, and 0.139 and 0.100 ns at the fast
+corner, in each case at ``scan_en``. The chip must therefore time the
+block's ports with its own derates on the model arcs or keep that margin.
 
 DRC density was not checked, and no ATPG was run, so scan fault coverage is
 not known.

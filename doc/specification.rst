@@ -858,6 +858,6 @@ run 05's idle power in the always-on part of the clock tree and 24% in the
 228 ungated flops, 96 of them the event counters of the register file
 (run 09). Those counters and the other control registers of the register
 file, the power map, the detection queue and the SRAM wrappers now have gates
-of their own (section 8). On the layout of runs 18 and 19 the ratio is
-13.9%, 3.049 mW against 21.916 mW at the typical corner, of which 2.542 mW
-of the idle figure is clock power.
+of their own (section 8). On layout 1.4 (run 24) the ratio is 13.8%,
+2.977 mW against 21.581 mW at the typical corner, of which 2.469 mW of the
+idle figure is clock power.
