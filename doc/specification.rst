@@ -371,8 +371,9 @@ inversion interval. The FFT of range bin r+1 needs at most 1,500 of the
 vectors per cell, so at two lanes it may spend at most 70 cycles on a vector
 (280 of 300). CFAR runs after the last map write and is not part of
 the update time. With the DMA ready, the CFAR time from the last map write to
-the closing record is about 6,300 cycles at ``LANES`` = 2 with the reset
-value of ``CFAR_CTRL``, and it grows with the guard and training cells.
+the closing record is 6,340 cycles at ``LANES`` = 2 with the reset value of
+``CFAR_CTRL`` (the workload run of the sign-off bench), and it grows with the
+guard and training cells.
 
 Because the history is a ring of 64 frames, a frame that arrives during an
 update overwrites the oldest frame of the window. The frame period must

@@ -587,6 +587,7 @@ module rsp_tb;
     int          detection_index  = 0;
     int          words_received   = 0;
     int          closing_received = 0;
+    realtime     longest_cfar     = 0;
     int          aborts_received  = 0;
     logic [31:0] offered_word;
     bit          offered              = 0;
@@ -634,6 +635,9 @@ module rsp_tb;
             fail($sformatf("detection word %0d is %h, expected %h under mask %h", detection_index, word, expected, mask));
         end
         if (word[31]) begin
+            if (!word[28] && update_written_time > 0 && $realtime - update_written_time > longest_cfar) begin
+                longest_cfar = $realtime - update_written_time;
+            end
             update_running = 0;
             closing_received++;
             if (word[28]) aborts_received++;
@@ -878,6 +882,8 @@ module rsp_tb;
         end
         figure("update_cycles", longint'(longest_update / clock_period_ns + 0.5));
         figure("cell_interval_cycles", longint'(longest_cell_interval / clock_period_ns + 0.5));
+        note($sformatf("CFAR time from the last map write to the closing record: %0d cycles at most",
+                       longint'(longest_cfar / clock_period_ns + 0.5)));
     endtask
 
     // The power window starts after the first trigger and carries the same ingest traffic in

@@ -135,6 +135,7 @@ package rsp_tb_pkg;
     realtime     last_pair_time        = 0;
     realtime     longest_cell_interval = 0;
     realtime     longest_update        = 0;
+    realtime     update_written_time   = 0;
     bit [MAP_WORDS-1:0] words_written  = '0;
 
     realtime     last_processing_access_time = 0;
@@ -211,7 +212,8 @@ package rsp_tb_pkg;
         end
 
         if (&words_written) begin
-            update_open     = 0;
+            update_open         = 0;
+            update_written_time = now;
             updates_written++;
             if (now - update_trigger_time > longest_update) begin
                 longest_update = now - update_trigger_time;
