@@ -64,8 +64,9 @@ one.
 
 DRC started about 11 minutes after the start of the run. Its wells, front
 and back parts and four of the six extra parts ended clean within
-45 minutes, and the parts ``extra0`` and ``extra4`` were still running when
-this record was written, 57 minutes after they started. The run's own checks,
+45 minutes, and ``extra0`` ended clean after 6,105 s. The part ``extra4``
+was still running when this record was written, 110 minutes after it
+started. The run's own checks,
 views, model check and exit report follow DRC in ``make signoff`` and had
 not run either.
 
