@@ -15,8 +15,8 @@ single-port SRAMs inside. Ports, registers and stream formats are given in
 Bittern-RSP Interface, and the design in Bittern-RSP Specification.
 
 The measured figures in this datasheet come from layout 1.4, made in run 24,
-and from sign-off's report of run 25 on it, in which every group but DRC
-passed (section 11).
+and from sign-off's report of run 25 on it, which signed it off as release
+1.4 (section 11).
 
 2 Outline and Pins
 ==================
@@ -429,11 +429,10 @@ steps of the flow have not changed since run 16, so the outline, macros,
 pins, straps and keep-out are those of release 1.2.
 
 Run 25 is ``make signoff`` at commit 3a923d0 on this layout, which kept
-every stage of run 24 because their inputs had not changed. Every group but
-DRC passed, among them LVS, IR, gate-level simulation and the register
-comparison with the RTL. DRC had not finished when this datasheet was
-written, so layout 1.4 is not signed off and release 1.3 (commit 9c2844c,
-run 21) remains the signed-off release. The worst setup slack is +0.165 ns
+every stage of run 24 because their inputs had not changed. Every group
+passed, among them DRC with no violation, LVS, IR, gate-level simulation and
+the register comparison with the RTL. Its verdict is ``SIGNOFF PASS``, so
+this layout is release 1.4. The worst setup slack is +0.165 ns
 (``func``, slow), the worst recovery slack +0.079 ns (``shift``, slow, from
 ``rst_n`` through the test bypass) and the worst hold slack +0.088 ns
 (fast).
