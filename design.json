@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=backpressure",
+      "+test=backpressure,bist_after_detections",
       "+test=freeze_map",
       "+test=freeze_loads",
       "+test=ahb,hold_counters,reset_counters",

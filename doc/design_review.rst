@@ -135,10 +135,16 @@ event, settings, BIST and scan rules. They were fixed in turn.
 |       | the settings part way, so cells or CFAR of   |          | settings are taken at update start, and  | update that must apply to the next   |
 |       | one update use a mix of old and new values.  |          | a write applies from the next update.    | one.                                 |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
-| 5     | BIST entry emptied the queue and withdrew an | high     | The BIST abort overrides the hold, an    | ``bist``, with BIST during an update |
-|       | offered detection. With the hold raised it   |          | aborted closing record is pushed, BIST   | while ``CTRL.FREEZE`` is set and     |
-|       | could not stop the held update, and BIST and |          | waits until the queue has drained, and   | while ``det_ready`` is held low.     |
-|       | the hold waited on each other.               |          | an offered word stays until accepted.    |                                      |
+| 5     | BIST entry emptied the queue and withdrew an | high     | The BIST abort overrides the hold, an    | ``bist``, with BIST early in an      |
+|       | offered detection. With the hold raised it   |          | aborted closing record is pushed, BIST   | update; ``bist_counters``, with BIST |
+|       | could not stop the held update, and BIST and |          | waits until the queue has drained, and   | during an update held by             |
+|       | the hold waited on each other.               |          | an offered word stays until accepted.    | ``CTRL.FREEZE``;                     |
+|       |                                              |          |                                          | ``bist_after_detections``, with BIST |
+|       |                                              |          |                                          | during an update held by a full      |
+|       |                                              |          |                                          | queue with ``det_ready`` low, after  |
+|       |                                              |          |                                          | three of its detection words: they   |
+|       |                                              |          |                                          | and then the aborted closing record  |
+|       |                                              |          |                                          | must arrive, BIST waiting for them.  |
 +-------+----------------------------------------------+----------+------------------------------------------+--------------------------------------+
 | 6     | With the clock-gate test enables driven by   | medium   | The gate test enables are driven by      | The scan flush simulation through    |
 |       | ``test_mode`` every gate is open in capture  |          | ``scan_en``, so the gates follow their   | every chain, and the fault list of   |

@@ -594,6 +594,7 @@ module rsp_tb;
     bit          offered_taken        = 0;
     int          overrun_records      = 0;
     int          detections_in_update = 0;
+    int          cut_closing          = -1;
 
     // Expected position of the first closing record, for runs that cut an update short
     function automatic int first_closing_index();
@@ -623,6 +624,14 @@ module rsp_tb;
         end
         expected = detections[detection_index];
         mask     = masks[detection_index];
+
+        // An update that BIST cuts short ends with its closing record, at index cut_closing, in
+        // place of the detection words that were never pushed
+        if (word[31] && !expected[31] && cut_closing >= 0 && detection_index < cut_closing) begin
+            detection_index = cut_closing;
+            expected        = detections[detection_index];
+            mask            = masks[detection_index];
+        end
 
         // Detections of an update that the model cannot predict are skipped, but they carry the flag
         if (!word[31] && expected[31] && mask != 32'hFFFF_FFFF) begin
@@ -936,23 +945,28 @@ module rsp_tb;
         check_registers();
     endtask
 
+    // Waits until det_valid offers a word
+    task automatic wait_offered(string where);
+        longint start;
+        start = cycle;
+        while (det_valid !== 1'b1) begin
+            @(negedge clk);
+            if (cycle - start > 400_000) begin
+                fail($sformatf("%s: no detection word offered", where));
+                finish_run();
+            end
+        end
+    endtask
+
     // The queue fills to its hold point with det_ready low, and the hold must stop processing
     task automatic run_backpressure();
-        longint start;
         logic [31:0] status;
         int first_words;
         start_run("workload");
         first_words = first_closing_index() + 1;
         ready_mode = READY_LOW;
         start_feed();
-        start = cycle;
-        while (det_valid !== 1'b1) begin
-            @(negedge clk);
-            if (cycle - start > 400_000) begin
-                fail("no detection word offered");
-                finish_run();
-            end
-        end
+        wait_offered("backpressure");
         repeat (1500) @(negedge clk);
         reg_read(REG_STATUS, status);
         if (first_words > 6 && !status[STATUS_UPDATE_BUSY]) fail("update finished although the queue was full");
@@ -968,6 +982,72 @@ module rsp_tb;
         wait_feed();
         compare_map();
         check_registers();
+    endtask
+
+    // BIST aborts an update after some of its detection words were pushed. With det_ready low the
+    // queue fills to its hold point during the first update's CFAR pass, and the update holds with
+    // words queued. BIST then aborts it: the closing record with the aborted bit set must follow
+    // the queued detection words, pushed once the queue has room, and BIST waits for the queue
+    // to drain. The closing record carries update number 0 and the model's flags.
+    task automatic run_bist_after_detections();
+        string       where;
+        logic [31:0] status;
+        int          closing;
+        where            = "BIST after detection words";
+        detection_index  = 0;
+        words_received   = 0;
+        closing_received = 0;
+        aborts_received  = 0;
+        feed_stop        = 0;
+        start_run("workload");
+        closing = first_closing_index();
+        if (closing < 6 || closing >= expected_words) begin
+            fail($sformatf("%s: the first update has %0d detection words, too few to fill the queue", where, closing));
+            return;
+        end
+        ready_mode = READY_LOW;
+        start_feed();
+        wait_offered(where);
+        repeat (1500) @(negedge clk);
+        feed_stop = 1;
+        wait_feed();
+        reg_read(REG_STATUS, status);
+        if (!status[STATUS_UPDATE_BUSY]) fail($sformatf("%s: the update finished with det_ready low", where));
+        if (words_received != 0) fail($sformatf("%s: word taken while det_ready was low", where));
+
+        detections[closing] = detections[closing] | 32'h1000_0000;
+        masks[closing]      = '1;
+        expected_words      = closing + 1;
+        cut_closing         = closing;
+        bist_start = 1'b1;
+        repeat (4) @(negedge clk);
+        bist_start = 1'b0;
+        repeat (2000) @(negedge clk);
+        if (bist_done !== 1'b0) fail($sformatf("%s: bist_done rose with words queued and det_ready low", where));
+        reg_read(REG_STATUS, status);
+        if (!status[STATUS_BIST_BUSY] || status[STATUS_UPDATE_BUSY]) begin
+            fail($sformatf("%s: STATUS %h while BIST waits for the queue, expected BIST_BUSY and no UPDATE_BUSY",
+                           where, status));
+        end
+        if (words_received != 0) fail($sformatf("%s: word taken while det_ready was low", where));
+
+        ready_mode = READY_RANDOM;
+        finish_bist(where);
+        note($sformatf("%0d detection words before the aborted closing record", words_received - closing_received));
+        if (closing_received != 1 || aborts_received != 1) begin
+            fail($sformatf("%s: %0d closing records, %0d aborted, after %0d words; expected 1 aborted closing record",
+                           where, closing_received, aborts_received, words_received));
+        end
+        if (words_received - closing_received < 1) fail($sformatf("%s: no detection word came before the abort", where));
+        if (detection_index != expected_words) begin
+            fail($sformatf("%s: the stream ended at word %0d, expected %0d", where, detection_index, expected_words));
+        end
+        field_expect(where, "BIST_STATUS", REG_BIST_STATUS, 32'h0001_0100);
+        field_expect(where, "UPDATE_COUNT", REG_UPDATE_COUNT, 32'd1);
+        field_expect(where, "IRQ_STATUS", REG_IRQ_STATUS, 32'h3, 32'h3);
+        cut_closing = -1;
+        feed_stop   = 0;
+        ready_mode  = READY_ALWAYS;
     endtask
 
     // Freezes during the cells and during CFAR, each with map reads while held
@@ -3106,6 +3186,7 @@ module rsp_tb;
             "zero_loading":   run_zero_loading();
             "bist":           run_bist_case();
             "bist_fault":     run_bist_fault();
+            "bist_after_detections": run_bist_after_detections();
             "settings":       run_settings();
             "hold_counters":  run_hold_counters();
             "bist_counters":  run_bist_counters();

@@ -1,22 +1,24 @@
 #!/usr/bin/env bash
 # ============================================================================
-# review_cases.sh : Bench runs that reach inside the design
+# review_cases.sh : Bench runs apart from the sign-off bench, on the RTL or with --rtl files
 # ============================================================================
 
 set -u
 
-tests=(hold_sram_reads)
+# Runs hold_sram_reads, or the tests named by --test
+tests=()
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 replacements=()
 work=
 while [ $# -gt 0 ]; do
     case $1 in
-        --rtl | --work)
+        --rtl | --work | --test)
             [ -n "${2:-}" ] || { echo "FAIL review_cases: $1 needs a value"; exit 1; }
             case $1 in
                 --rtl) replacements+=("$(realpath "$2")") ;;
                 --work) work=$2 ;;
+                --test) tests+=("$2") ;;
             esac
             shift 2
             ;;
@@ -26,6 +28,7 @@ while [ $# -gt 0 ]; do
             ;;
     esac
 done
+[ ${#tests[@]} -gt 0 ] || tests=(hold_sram_reads)
 work=${work:-$(mktemp -d /tmp/review_cases.XXXXXX)}
 mkdir -p "$work"
 work=$(realpath "$work")
@@ -50,7 +53,8 @@ sources=("$root/tb/rsp_tb_pkg.sv" "$root/scripts/cell_models.v" "$root"/tb/model
          "$root/tb/rsp_tb_macro_monitor.sv" "$root/tb/rsp_tb.sv")
 
 # Build
-# hold_sram_reads reads the CTRL.FREEZE flop inside the design, so it needs RSP_TB_HOLD_EDGES.
+# hold_sram_reads reads the CTRL.FREEZE flop inside the design, so it needs RSP_TB_HOLD_EDGES; the
+# other tests do not use it.
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
         -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DRSP_TB_HOLD_EDGES \
         --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j 2 \
