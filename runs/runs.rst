@@ -40,5 +40,6 @@ area. A dash marks a figure that the stage does not give.
    23   Fixes without case 20        route        -0.394   \-       \-       0         \-     \-
    24   Layout 1.4, 7228d3b          GDS          +0.157   0.000    0.066    0         \-     1,229,280
    25   Release 1.4, 3a923d0         sign-off     +0.165   0.000    0.088    0         0      \-
+   26   Abort test, fc5d33c          GDS          +0.157   0.000    0.066    0         \-     1,229,280
    ===  ===========================  ===========  =======  =======  =======  ========  =====  ===========
 
